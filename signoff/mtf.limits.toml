@@ -1,0 +1,57 @@
+kind = "block"
+kit = "asap7"
+cells = 164000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeregfile_128x64 = 1.5
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.68
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "mgmt_clk"
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.port]]
+name = "acc_*"
+modes = ["func"]
+input_ns = [0.0, 0.240]
+output_ns = [0.0, 0.240]
+against = "mean"
+
+[[timing.port]]
+name = "mesh_*"
+modes = ["func"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+against = "mean"
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+against = "mean"
+
+[[goal]]
+figure = "bench_beats_per_kcycle"
+min = 1000
