@@ -1,0 +1,231 @@
+Whimbrel-MTF specification
+==========================
+
+Whimbrel-MTF is the mobility tunnel forwarder of a wireless LAN controller's
+switch chip. It carries the traffic of roamed clients between controllers
+over EtherIP and CAPWAP data tunnels, keyed by client. The point of
+attachment tunnels a client's frames to its point of presence, and the point
+of presence tunnels the replies back. The chip holds four copies, one for
+each 200G mesh uplink, and this specification covers one.
+
+The block is one flat level, ``mtf``, in the ASAP7 kit, clocked at 680 ps
+(1.47 GHz) at the slow corner (SS, 0.63 V, 100 C). What you see at its ports
+and registers is specified in the interface guide (Whimbrel-MTF interface).
+This page gives the design behind it: units, pipeline, memories, clocks,
+floorplan, and the budgets that the layout must meet.
+
+Data flow
+---------
+
+Frames enter from the switch fabric on the west edge (``acc_in``) and from
+the mesh uplink on the east edge (``mesh_in``). Each ingress has a parser
+that writes the frame into its payload buffer as it arrives, reads the
+headers from the first four beats, and offers one head for each frame to the
+arbiter. The arbiter grants up to two heads a cycle, one to each header lane,
+from the two parsers and the recirculation buffer. A lane looks up the
+client, then the peer or AP entry, and builds the outer header. Its result
+enters the result queue of the frame's direction in grant order. A payload
+path reads a frame from its buffer once that frame's result is at the head
+of its queue, strips and inserts headers, and sends the frame to its egress.
+
+==================================  ======================  =================
+Unit                                Module                  Clock
+==================================  ======================  =================
+access parser                       ``mtf_acc_parser``      ``clk``
+mesh parser                         ``mtf_mesh_parser``     ``clk``
+arbiter and table slot              ``mtf_arbiter``         ``clk``
+header lane, one for each lane      ``mtf_header_lane``     ``clk``
+result merge and result queues      ``mtf_result_merge``    ``clk``
+payload path, access to mesh        ``mtf_payload_a2m``     ``clk``
+MTU fragmenter                      ``mtf_fragmenter``      ``clk``
+payload path, mesh to access        ``mtf_payload_m2a``     ``clk``
+egress merge and port registers     ``mtf_egress``          ``clk``
+frame buffers                       ``mtf_buffers``         ``clk``
+per-peer counters                   ``mtf_counters``        ``clk``
+core registers                      ``mtf_regs``            ``clk``
+register port and clock crossing    ``mtf_reg_cdc``         both
+table commands and clear            ``mtf_table_ctrl``      ``clk``
+==================================  ======================  =================
+
+Wrappers hold every memory (``mtf_sram_256x128``, ``mtf_rf_128x64``), clock
+gate (``mtf_clock_gate``, an ICG with its test enable) and synchronizer
+(``mtf_sync``). The parameter ``NUM_LANES`` sets the number of header lanes.
+It is 2, and 1 is accepted. One lane removes 14 macros and about a third of
+the cells, and holds the throughput from 128-byte frames.
+
+Lane pipeline
+-------------
+
+A macro registers its address at the clock edge that starts its read, so the
+macro's input register is the stage boundary and the logic ahead of it drives
+the address pins directly.
+
+=====  =====================================================================
+Cycle  Lane stage
+=====  =====================================================================
+0      grant registered in the lane, hash of the key to a 9-bit set drives
+       the eight client macros' addresses
+1      client read from four ways, 60-bit compares and way select, into
+       flops
+2      those flops drive the peer and AP macros' addresses
+3      peer and AP entries read, into flops
+4      header fields selected, lengths, MTU decision, partial IPv4 checksum
+5      checksum folded, header assembled, written into the direction's
+       result queue
+=====  =====================================================================
+
+Grant to merged result is six cycles, the depth for which the payload
+buffers are sized. Both lanes have the same fixed latency, so results of
+both lanes enter each queue in grant order without reordering storage. A
+host table command rides an empty grant slot down both lanes. It writes the
+client copies at the slot's cycle 0 and the peer and AP copies at its cycle
+2, so that a lookup granted before the slot sees the old entry and one
+granted after it sees the new one.
+
+The cycle-1 path is the longest in the block: the macro's read (218 ps, 240
+ps with the 10% derate for a typical-only view), the compare and the select,
+about 560 of the 680 ps.
+
+Memories
+--------
+
+==========================  ====================  ========  ======  =================================
+Memory                      Macro                 Per lane  Shared  Organization
+==========================  ====================  ========  ======  =================================
+client table                ``fakeram_256x128``   8                 way w in macros 2w and 2w+1, set
+                                                                    bit 8 picks the macro
+peer table                  ``fakeram_256x128``   2                 256 entries, bits 127:0 and
+                                                                    255:128
+AP tunnel table             ``fakeram_256x128``   4                 512 entries, two deep by two wide
+payload buffer, access      ``fakeregfile_128x64``          4       128 beats of 256 bits
+payload buffer, mesh        ``fakeregfile_128x64``          4       128 beats of 256 bits
+recirculation buffer        ``fakeregfile_128x64``          4       128 beats of 256 bits
+per-peer counters           ``fakeregfile_128x64``          4       transmit and receive, 256 words
+                                                                    of 64 bits each
+==========================  ====================  ========  ======  =================================
+
+That is 28 + 16 = 44 macros with two lanes. Each buffer keeps a last bit and
+a byte count for every beat in flops beside the macros, so that a payload
+path can follow the writer before the frame has ended. Every macro has a
+typical view only, so every figure that rests on a macro's timing or power
+is an estimate.
+
+Clocks and resets
+-----------------
+
+==============  ==========  ===============  ===================================
+Clock           Period      Period in shift  Domain
+==============  ==========  ===============  ===================================
+``clk``         680 ps      5 ns             everything but the register port
+                                             interface
+``mgmt_clk``    4 ns        5 ns             register port interface,
+                                             asynchronous to ``clk``
+==============  ==========  ===============  ===================================
+
+The register port's request and response cross as held data under a
+four-phase level handshake through two-flop synchronizers. Configuration
+registers live in the ``clk`` domain. The core side's request synchronizer
+is held in reset until the post-reset clear ends, so a request pending
+across a core reset runs after the clear.
+
+Each reset leaves through a three-stage synchronizer in its own domain.
+Every flop has a synchronous reset or none, so every flop can be a scan
+flop. Each clock gate's enable is forced on while its domain's reset is
+asserted, so that flops behind a closed gate are reset too. The minimum
+reset length of 8 cycles covers the three synchronizer stages, the cycle in
+which the reset acts on every flop with its gate forced on, and a margin of
+four cycles.
+
+Modes
+^^^^^
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1 and both clocks run at 200 MHz from the tester, in phase.
+There are 24 scan chains, ``scan_in[23:0]`` to ``scan_out[23:0]``, balanced
+within one flop and stitched by location after the first global placement. A
+chain that changes clock domain gets a lockup latch. Clock gates take
+``scan_en`` on their test enable, and ``test_mode`` bypasses the reset
+synchronizers.
+
+Floorplan
+---------
+
+The macros take 43,820 um2: 28 of 16.72 by 84 um and 16 of 8.36 by 33.6 um.
+The outline is landscape at 1.3:1, and is fixed at RTL freeze from a
+starting utilization of 62% (cells and macros over the core). With the
+plan's 13,000 um2 of cells the core is near 346 by 266 um. The first
+synthesis replaces the cell figure, and runs/ records it.
+
+Lane 0's 14 macros form a band along the north edge and lane 1's along the
+south edge, unrotated, in mirrored pairs whose pin edges face a shared
+channel of about 12 um. Seven pairs take 318 um of a band's width. The read
+data pins lie in the lower 37 um of each macro's pin edge, so the south band
+is flipped about the x axis to bring them next to the middle band too. In
+each band the AP pairs sit on the west side, toward the access egress that
+they feed, the eight client macros in the middle around the compare logic,
+and the peer pair on the east side, toward the mesh egress. The south band
+opens a channel of about 10 um after its fourth pair from the west, and the
+clock, reset, register port and test pins enter there.
+
+The middle band, about 90 um high, carries the 256-bit datapaths from edge
+to edge. From west to east it holds the access ports and parser, the access
+payload buffer, the mesh-to-access strip and insert logic, the arbiter,
+result merge, recirculation buffer and counters at the centre, the
+access-to-mesh insert logic and fragmenter, the mesh payload buffer, and the
+mesh parser and ports. Signals route over the macros on M5 to M7, since the
+macros block M1 to M4. Each 256-bit hop is registered at no more than about
+150 um.
+
+Port budgets
+^^^^^^^^^^^^
+
+===============  ====  ===================  ===================================
+Ports            Edge  External delay       Reason
+===============  ====  ===================  ===================================
+``acc_*``        west  240 ps in and out    the switch fabric abuts this edge
+``mesh_*``       east  340 ps in and out    the uplink MACs sit across a channel
+``reg_*``        south 1.8 ns of 4 ns       the register port, on ``mgmt_clk``
+===============  ====  ===================  ===================================
+
+Every port is registered next to its pin, and the budgets count from the
+mean clock arrival at the registers.
+
+Clock tree, power and timing
+----------------------------
+
+The clock enters at the south channel and runs a trunk to the die centre,
+then a balanced tree to leaf buffers in the channels and the middle band.
+Macro clock pins are taken off the register tree.
+
+===============================================  ===========================
+Target                                           Value
+===============================================  ===========================
+clock insertion at every flop and macro pin      380 ps at most
+port registers                                   320 to 380 ps
+skew over flops and macro clock pins together    60 ps
+hold                                             closed at SS and FF in both
+                                                 modes
+hold buffers                                     under 7% of cell area
+SLVT instances                                   at most 35%
+static IR drop                                   3% of the supply per rail
+===============================================  ===========================
+
+Macro clock pins are scheduled about 30 ps ahead of the flops, inside that
+window, because every macro input needs 50 ps of hold at every corner. At FF
+the lead shrinks to about 18 ps, so each of the roughly 2,600 macro inputs
+driven straight from flops (addresses, enables) needs about two ``HB1xp67``,
+about 300 um2 or 2.5% of the cell area. Write data arrives through its own
+flops and needs few. ``HB1xp67`` is taken off the kit's don't-use list for
+this. ``mgmt_clk`` has its own small tree near the south edge, padded so
+that its registers also land between 320 and 380 ps.
+
+The grid has M1 and M2 rails, M5 and M6 straps that cross the macros' M4
+supply pins, M7, and M8 and M9 straps on the chip grid's pitch, with the
+block's supply pins on M9. Counting 3 mW for each 256x128 and 1.5 mW for
+each 128x64 at full load puts the macros at 84 mW + 24 mW = 108 mW. These
+are estimates, since the macros are abstract. The static drop is held to 3%
+of each rail. In the chip the block's share of the drop adds to the chip
+grid's own, so the budget for the block alone is its part of the chip's
+limit.
+
+Cells are LVT first, with SLVT on at most 35% of instances.
