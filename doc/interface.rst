@@ -69,7 +69,7 @@ Access ingress side band
 =========  ===================================================================
 Bits       Meaning on the first beat of ``acc_in``
 =========  ===================================================================
-11:0       frame length in bytes (the stated length)
+11:0       frame length in bytes (the stated length), 1 to 4,095
 23:12      VLAN of the client, resolved by the fabric
 24         host bypass: send the frame to ``mesh_out`` unchanged
 25         CAPWAP data frame from a local AP
@@ -175,7 +175,8 @@ For ``mesh_in``:
 #. outer EtherType not IPv4 or IPv6: ``NOT_TUNNEL``;
 #. IP version field wrong: ``MALFORMED``;
 #. destination neither the local anchor nor the local foreign address of
-   its IP version: ``NOT_TUNNEL``;
+   its IP version: ``NOT_TUNNEL`` (if both local addresses are equal, the
+   frame is taken as addressed to the anchor);
 #. stated length (outer Ethernet header plus IPv4 total length, or plus 40
    and the IPv6 payload length) over 2,048: ``TOO_LONG``;
 #. an IPv4 MF flag or a nonzero fragment offset, or an IPv6 next header of
@@ -292,8 +293,9 @@ by its stated length:
 * longer than stated, from the mesh side: the extra bytes are Ethernet
   padding and are dropped without a mark.
 
-Each frame marked bad is counted in ``ACC_LENGTH_ERRORS`` or
-``MESH_LENGTH_ERRORS`` by its ingress. A host frame from the mesh side ends
+Each frame marked bad is counted once in ``ACC_LENGTH_ERRORS`` or
+``MESH_LENGTH_ERRORS`` by its ingress. A MOVED frame keeps its length error
+into pass two, where its last frame is marked bad. A host frame from the mesh side ends
 at its own ``tlast`` and is never marked. A host frame from the access side
 and a host bypass frame follow the stated length like any access frame.
 
@@ -438,7 +440,8 @@ Address    Name                    Type  Reset     Content
 0x010C     ``FRAGMENTS``           RO    0         fragment pieces sent
 =========  ======================  ====  ========  ==============================
 
-The read-only counters are 32 bits and wrap around. ``RECIRC_THRESHOLD``
+Bits that the table does not list read 0. The read-only counters are 32
+bits and wrap around. ``RECIRC_THRESHOLD``
 withholds access heads while the recirculation buffer holds more beats than
 its value, so that back-pressure lands on the fabric and mesh ingress keeps
 moving.
@@ -454,7 +457,9 @@ are ignored. A write command takes the entry from ``TABLE_DATA0`` to
 ``TABLE_DATA7`` (a client entry from the first four). A read command puts the
 entry there, with the unused words set to 0, and a counter word in
 ``TABLE_DATA0`` (bits 31:0) and ``TABLE_DATA1``. A write command to a counter
-table, or to table 5 to 7, does nothing.
+table, or to table 5 to 7, does nothing, and a read command to table 5 to 7
+sets every ``TABLE_DATA`` word to 0. Reserved bits of an entry are stored
+and read back as written.
 
 Requests that meet
 ^^^^^^^^^^^^^^^^^^
@@ -492,7 +497,8 @@ leave through a three-stage synchronizer in their own domain.
 
 ``rst_n`` (core)
   Hold it low for at least 8 cycles of ``clk``. While it is low, and while
-  the core clears its tables afterwards (256 cycles), ``acc_in_tready``,
+  the core clears its tables afterwards (256 cycles, leaving every table
+  word 0), ``acc_in_tready``,
   ``mesh_in_tready``, ``acc_out_tvalid`` and ``mesh_out_tvalid`` are 0 and
   ``STATUS.core_ready`` reads 0. Every frame inside the block is lost, and
   every table entry, counter and core register returns to its reset value.
