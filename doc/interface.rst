@@ -485,8 +485,9 @@ access frames and pass-two frames for           each source in its own order; th
 ``mesh_out``                                    them is free
 a host frame from the access side while         it waits for the mesh-to-access frame to end, and
 ``acc_out`` is busy                             the mesh-bound access frames behind it wait too
-a register write and traffic                    a configuration register takes effect for frames
-                                                whose head is taken after the write
+a register write and traffic                    frames in the block when the write is made may
+                                                see either value; every frame whose first beat
+                                                enters after ``reg_ack`` rises sees the new one
 ==============================================  ================================================
 
 Resets

@@ -65,9 +65,10 @@ Cycle  Lane stage
 =====  =====================================================================
 0      grant registered in the lane, hash of the key to a 9-bit set drives
        the eight client macros' addresses
-1      client read from four ways, 60-bit compares and way select, into
-       flops
-2      those flops drive the peer and AP macros' addresses
+1      client read from four ways, 60-bit compares, into flops as a one-hot
+       hit with every way's kind and indices
+2      lowest-way select and kind check drive the peer and AP macros'
+       addresses
 3      peer and AP entries read, into flops
 4      header fields selected, lengths, MTU decision, partial IPv4 checksum
 5      checksum folded, header assembled, written into the direction's
@@ -83,8 +84,12 @@ client copies at the slot's cycle 0 and the peer and AP copies at its cycle
 granted after it sees the new one.
 
 The cycle-1 path is the longest in the block: the macro's read (218 ps, 240
-ps with the 10% derate for a typical-only view), the compare and the select,
-about 560 of the 680 ps.
+ps with the 10% derate for a typical-only view) and the four compares. With
+the way select in the same cycle it reached 615 ps before any wire, so the
+select and the kind check move to cycle 2, ahead of the peer and AP address
+pins, where they share the cycle with a few levels of logic only. Each way
+gets its own copy of the set's top bit, because one flop driving all four
+ways' selects put a buffer tree ahead of the compare.
 
 Memories
 --------
