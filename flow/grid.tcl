@@ -1,0 +1,41 @@
+# Power grid
+
+source flow/common.tcl
+load_stage 3_pins
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid
+# Rails on M1 and M2 feed M5 and M6 straps, which also cross the macros. M7 joins them to the chip
+# grid's M8 and M9 straps, which carry the block's supply pins. Vias between M6 and M7 and between M8
+# and M9 need wider cut pitches than pdngen picks, or they break the deck's cut spacing.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch $grid_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch $grid_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch [expr {2 * $grid_pitch}] -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch $chip_grid_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch $chip_grid_pitch -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Build the macro grids
+# The macros' supply pins are M4 stripes across their width. Denser M5 straps over each macro pick them
+# up and join the core's M6.
+define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_128x64} -grid_over_boundary -halo 0.5
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+save_stage 4_grid

@@ -1,0 +1,83 @@
+# Whimbrel-MTF layout settings
+
+# Libraries
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef $platform_dir/lef/fakeregfile_128x64.lef]
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  foreach group {AO_%s_SS_nldm_211120 INVBUF_%s_SS_nldm_220122 OA_%s_SS_nldm_211120 SIMPLE_%s_SS_nldm_211120} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt].lib.gz
+  }
+}
+set fast_libs {}
+foreach vt {LVT SLVT} {
+  lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+  foreach group {AO_%s_FF_nldm_211120 INVBUF_%s_FF_nldm_220122 OA_%s_FF_nldm_211120 SIMPLE_%s_FF_nldm_211120} {
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt].lib.gz
+  }
+}
+set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib]
+
+# Cells that repair may not choose: the platform's weak cells but the hold buffer HB1xp67, flops
+# without a scan twin, and sequential cells in SLVT, which would cost hold.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQNx1* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL* DLL*_ASAP7_75t_SL}
+set hold_cells {HB1xp67_ASAP7_75t_L}
+
+# Floorplan
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set core_utilization 0.62
+set core_aspect 1.3
+set core_margin 2.16
+
+# Macros
+# Pairs face their pin edges across a channel wide enough for the address and data drivers and the
+# hold buffers of 256 pins. The register files carry 210 pins on a 33.6 um edge, twice as dense, and
+# an 8 um channel left the router short of M4 there. The south band leaves a channel for the clock and
+# the register port.
+set pair_channel 12.0
+set south_channel 10.0
+set macro_halo 1.0
+set band_halo 2.16
+set regfile_channel 12.0
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set south_pin_span 60.0
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Grid
+set grid_pitch 10.8
+set chip_grid_pitch 43.2
+
+# Scan
+set scan_chains 24
+set scan_flop_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set lockup_cell DLLx1_ASAP7_75t_L
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 24
+
+# Placement
+set place_density 0.70
+
+# Clock tree
+# The tree is routed on M5 and up, whose resistance is well under the platform's estimate for clocks.
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 50
+set hold_margin 10
+
+# Global routing
+set route_adjustment 0.3
