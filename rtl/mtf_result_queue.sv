@@ -1,0 +1,120 @@
+// Result queue
+
+module mtf_result_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4,
+  parameter int WRITE_PORTS = 2
+) (
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic                                scan_en,
+
+  input  logic [WRITE_PORTS-1:0]              write_valid,
+  input  logic [WRITE_PORTS-1:0][WIDTH-1:0]   write_data,
+
+  output logic                                read_valid,
+  output logic [WIDTH-1:0]                    read_data,
+  input  logic                                read_pop
+);
+
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [DEPTH-1:0]      write_pointer;
+  logic [DEPTH-1:0]      second_pointer;
+  logic [DEPTH-1:0]      read_pointer;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
+  logic [1:0]            writes;
+  logic [WIDTH-1:0]      bank_data [2];
+  logic [DEPTH-1:0]      entry_load;
+  logic [WIDTH-1:0]      entry [DEPTH];
+
+  // count this cycle's writes
+  always_comb begin
+    writes = 2'd0;
+    for (int port = 0; port < WRITE_PORTS; port++) begin
+      writes = writes + 2'(write_valid[port]);
+    end
+  end
+
+  assign second_pointer = {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
+
+  // steer the writes to even and odd entries
+  // Two writes in a cycle land in neighbouring entries, one even and one odd, so each parity needs
+  // only one input multiplexer. Lane 0 is written first. DEPTH must be even for two ports.
+  if (WRITE_PORTS == 1) begin : g_one_port
+    assign bank_data[0] = write_data[0];
+    assign bank_data[1] = write_data[0];
+    assign entry_load = write_valid[0] ? write_pointer : '0;
+  end else begin : g_two_ports
+    logic first_odd;
+
+    always_comb begin
+      first_odd = 1'b0;
+      for (int index = 1; index < DEPTH; index += 2) begin
+        first_odd = first_odd | write_pointer[index];
+      end
+    end
+
+    assign bank_data[0] = (write_valid[0] & ~first_odd) ? write_data[0] : write_data[1];
+    assign bank_data[1] = (write_valid[0] & first_odd) ? write_data[0] : write_data[1];
+    assign entry_load = (write_pointer & {DEPTH{writes != 2'd0}}) | (second_pointer & {DEPTH{writes == 2'd2}});
+  end
+
+  // store entries
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
+
+    mtf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[index] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= bank_data[index % 2];
+    end
+
+    assign entry[index] = stored;
+  end
+
+  // move the pointers
+  assign count_next = count + COUNT_BITS'(writes) - COUNT_BITS'(read_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= DEPTH'(1);
+      read_pointer <= DEPTH'(1);
+      count <= '0;
+      read_valid <= 1'b0;
+    end else begin
+      case (writes)
+        2'd1: write_pointer <= second_pointer;
+        2'd2: write_pointer <= {second_pointer[DEPTH-2:0], second_pointer[DEPTH-1]};
+        default: write_pointer <= write_pointer;
+      endcase
+      if (read_pop) begin
+        read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+      end
+      count <= count_next;
+      read_valid <= count_next != '0;
+    end
+  end
+
+  // select the oldest entry
+  always_comb begin
+    read_data = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (read_pointer[index]) begin
+        read_data = read_data | entry[index];
+      end
+    end
+  end
+
+  // check the arbiter's credits
+  assert property (@(posedge clk) disable iff (rst) 32'(count) + 32'(writes) <= 32'(DEPTH) + 32'(read_pop));
+  assert property (@(posedge clk) disable iff (rst) read_pop |-> read_valid);
+
+endmodule
