@@ -7,6 +7,7 @@ module mtf_acc_parser
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        rst_early,
   input  logic                        scan_en,
   input  logic                        core_ready,
   input  logic [15:0]                 udp_port,
@@ -151,6 +152,7 @@ module mtf_acc_parser
   ) u_ingress (
     .clk            (clk),
     .rst            (rst),
+    .rst_early      (rst_early),
     .scan_en        (scan_en),
     .core_ready     (core_ready),
     .in_tdata       (acc_in_tdata),

@@ -16,6 +16,16 @@ module mtf_head_fifo #(
   input  logic             pop
 );
 
+  // arm the checks at the first reset
+  // The state before any reset is unknown or random, so the assertions wait for one.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [DEPTH-1:0]      write_pointer;
@@ -72,7 +82,7 @@ module mtf_head_fifo #(
   end
 
   // check the writer's credits
-  assert property (@(posedge clk) disable iff (rst) push |-> (count != COUNT_BITS'(DEPTH)) || pop);
-  assert property (@(posedge clk) disable iff (rst) pop |-> valid);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) push |-> (count != COUNT_BITS'(DEPTH)) || pop);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) pop |-> valid);
 
 endmodule

@@ -15,6 +15,16 @@ module mtf_header_lane (
   output logic [255:0]        table_read_data
 );
 
+  // arm the checks at the first reset
+  // The state before any reset is unknown or random, so the assertions wait for one.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   import mtf_pkg::*;
 
   // head fields that ride down to the result
@@ -907,14 +917,14 @@ module mtf_header_lane (
   // Peer and AP write data and client read data each wait in a single register, so two table ops
   // other than clears must never come in consecutive slots. Host commands are far apart.
   property table_ops_spaced;
-    @(posedge clk) disable iff (rst) (table_valid & ~table_op.clear) |=> ~(table_valid & ~table_op.clear);
+    @(posedge clk) disable iff (rst || !checks_armed) (table_valid & ~table_op.clear) |=> ~(table_valid & ~table_op.clear);
   endproperty
 
   assert property (table_ops_spaced);
 
   // keep heads out of table slots
   property slot_exclusive;
-    @(posedge clk) disable iff (rst) ~(head_valid & table_valid);
+    @(posedge clk) disable iff (rst || !checks_armed) ~(head_valid & table_valid);
   endproperty
 
   assert property (slot_exclusive);

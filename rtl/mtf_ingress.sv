@@ -9,6 +9,7 @@ module mtf_ingress
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        rst_early,
   input  logic                        scan_en,
   input  logic                        core_ready,
 
@@ -175,7 +176,7 @@ module mtf_ingress
   // frame. Two credits are therefore held back. The buffer's free count lags its writes by up to
   // two cycles, so BUFFER_MARGIN covers those four beats with two to spare.
   assign credits_next = credits - CREDIT_BITS'(beat_first) + CREDIT_BITS'(head_taken);
-  assign ready_next = core_ready & (credits_next >= CREDIT_BITS'(2)) & (wr_free >= 8'(BUFFER_MARGIN));
+  assign ready_next = ~rst_early & core_ready & (credits_next >= CREDIT_BITS'(2)) & (wr_free >= 8'(BUFFER_MARGIN));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -7,6 +7,7 @@ module mtf_mesh_parser
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        rst_early,
   input  logic                        scan_en,
   input  logic                        core_ready,
   input  logic [15:0]                 udp_port,
@@ -166,6 +167,7 @@ module mtf_mesh_parser
   ) u_ingress (
     .clk            (clk),
     .rst            (rst),
+    .rst_early      (rst_early),
     .scan_en        (scan_en),
     .core_ready     (core_ready),
     .in_tdata       (mesh_in_tdata),

@@ -26,6 +26,16 @@ module mtf_result_merge
   output logic                        m2a_credit_return
 );
 
+  // arm the checks at the first reset
+  // The state before any reset is unknown or random, so the assertions wait for one.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Each queue keeps only the fields that its direction uses. Access-to-mesh frames update no
   // receive counter and are never recirculated. Mesh-to-access frames come from the mesh buffer,
   // go into no peer tunnel and are never fragmented.
@@ -124,7 +134,7 @@ module mtf_result_merge
     // check the lane latency
     // A head in the lane's first register must give its result RESULT_LATENCY cycles later, so
     // that the queue entry loads on the sixth edge after the grant.
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !checks_armed)
                      result_valid[lane] == $past(lane_head_valid[lane], RESULT_LATENCY));
   end
 

@@ -17,6 +17,16 @@ module mtf_result_queue #(
   input  logic                                read_pop
 );
 
+  // arm the checks at the first reset
+  // The state before any reset is unknown or random, so the assertions wait for one.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [DEPTH-1:0]      write_pointer;
@@ -114,7 +124,7 @@ module mtf_result_queue #(
   end
 
   // check the arbiter's credits
-  assert property (@(posedge clk) disable iff (rst) 32'(count) + 32'(writes) <= 32'(DEPTH) + 32'(read_pop));
-  assert property (@(posedge clk) disable iff (rst) read_pop |-> read_valid);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) 32'(count) + 32'(writes) <= 32'(DEPTH) + 32'(read_pop));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) read_pop |-> read_valid);
 
 endmodule
