@@ -457,8 +457,7 @@ are ignored. A write command takes the entry from ``TABLE_DATA0`` to
 ``TABLE_DATA7`` (a client entry from the first four). A read command puts the
 entry there, with the unused words set to 0, and a counter word in
 ``TABLE_DATA0`` (bits 31:0) and ``TABLE_DATA1``. A write command to a counter
-table, or to table 5 to 7, does nothing, and a read command to table 5 to 7
-sets every ``TABLE_DATA`` word to 0. Reserved bits of an entry are stored
+table, and any command to table 5 to 7, does nothing. Reserved bits of an entry are stored
 and read back as written.
 
 Requests that meet
@@ -497,7 +496,10 @@ Each clock domain has its own reset. Both are asserted low at any time and
 leave through a three-stage synchronizer in their own domain.
 
 ``rst_n`` (core)
-  Hold it low for at least 8 cycles of ``clk``. While it is low, and while
+  Hold it low for at least 8 cycles of ``clk``. The reset takes effect 3 or 4
+  cycles after ``rst_n`` falls, through its synchronizer, and ``acc_in_tready``
+  and ``mesh_in_tready`` fall one cycle before it does. A beat taken before
+  then belongs to a frame that is lost. From then on, while ``rst_n`` is low and while
   the core clears its tables afterwards (256 cycles, leaving every table
   word 0), ``acc_in_tready``,
   ``mesh_in_tready``, ``acc_out_tvalid`` and ``mesh_out_tvalid`` are 0 and
@@ -511,7 +513,9 @@ leave through a three-stage synchronizer in their own domain.
   including the first ``tlast`` after the reset, because the neighbour may be
   in mid-frame. A core register request that is pending across the reset is
   carried out after the clear, and one that had already run but was not yet
-  acknowledged runs a second time.
+  acknowledged runs a second time. A core write whose acknowledge reaches
+  ``reg_ack`` up to 4 cycles of ``mgmt_clk`` after ``rst_n`` falls may have
+  been erased by the reset.
 
 ``mgmt_rst_n`` (register port)
   Hold it low for at least 8 cycles of ``mgmt_clk``. While it is low

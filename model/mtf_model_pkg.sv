@@ -330,6 +330,8 @@ package mtf_model_pkg;
       end
 
       // read into TABLE_DATA, unused words 0
+      if (table_id > TABLE_RX_COUNTERS)
+        return;
       entry = '0;
       case (table_id)
         TABLE_CLIENT:      entry[127:0] = client_table[index % 2048];
