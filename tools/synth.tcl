@@ -62,6 +62,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # still to come must not shorten them.
 set_clock_latency 0 [all_clocks]
 
+# Gate clocks
+# Register enables of eight bits or more become the kit's ICG, which replaces a hold multiplexer on
+# every bit. A register with a synchronous reset keeps the reset in its gate's enable, so the gate is
+# open while the reset is asserted.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8
+
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
