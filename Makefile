@@ -81,3 +81,6 @@ early: $(BUILD)/9_detail_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Simulations and equivalence
+include tools/simulation.mk tools/eqcheck.mk

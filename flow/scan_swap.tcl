@@ -41,6 +41,40 @@ if {[llength $other]} {
   error "scan_swap: [llength $other] flops have no scan twin, such as [lindex $other 0]"
 }
 puts "scan_swap: $swapped flops swapped"
+
+# Open the inferred clock gates in shift
+# Synthesis ties the test enable of the gates that it infers low, which would stop their clocks in
+# shift. Each such SE joins scan_en, and a tie cell left without loads goes.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  set driver NULL
+  if {$net ne "NULL"} {
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+  }
+  if {$net ne "NULL" && ($driver eq "NULL" || ![string match TIELO* [[$driver getMaster] getName]])} {
+    error "scan_swap: clock gate [$inst getName] has logic on SE"
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  incr opened
+}
+puts "scan_swap: $opened clock gates opened by scan_en"
 global_connect
 
 save_stage 5_scan_swap
