@@ -492,13 +492,15 @@ a register write and traffic                    frames in the block when the wri
 Resets
 ------
 
-Each clock domain has its own reset. Both are asserted low at any time and
-leave through a three-stage synchronizer in their own domain.
+Each clock domain has its own reset. Both are asserted low at any time, and
+each enters and leaves through a three-stage synchronizer in its own domain.
+A reset therefore acts from the fifth rising edge of its own clock after its
+pin falls, and the ports are idle as stated below from then on.
 
 ``rst_n`` (core)
-  Hold it low for at least 8 cycles of ``clk``. The reset takes effect 3 or 4
-  cycles after ``rst_n`` falls, through its synchronizer, and ``acc_in_tready``
-  and ``mesh_in_tready`` fall one cycle before it does. A beat taken before
+  Hold it low for at least 8 cycles of ``clk``. ``acc_in_tready`` and
+  ``mesh_in_tready`` fall one cycle before the reset acts inside, so that no
+  beat is taken while the logic behind them is in reset. A beat taken before
   then belongs to a frame that is lost. From then on, while ``rst_n`` is low and while
   the core clears its tables afterwards (256 cycles, leaving every table
   word 0), ``acc_in_tready``,
@@ -513,7 +515,9 @@ leave through a three-stage synchronizer in their own domain.
   including the first ``tlast`` after the reset, because the neighbour may be
   in mid-frame. A core register request that is pending across the reset is
   carried out after the clear, and one that had already run but was not yet
-  acknowledged runs a second time. A core write whose acknowledge reaches
+  acknowledged runs a second time. Because the reset also clears
+  ``TABLE_DATA``, a ``TABLE_CMD`` write that runs after the clear writes an
+  empty entry, and you write the tables again after every core reset. A core write whose acknowledge reaches
   ``reg_ack`` up to 4 cycles of ``mgmt_clk`` after ``rst_n`` falls may have
   been erased by the reset.
 
