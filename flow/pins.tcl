@@ -34,11 +34,40 @@ if {$channel_x0 eq "" || $channel_x1 eq "" || $channel_x1 - $channel_x0 < $south
 set channel_centre [expr {($channel_x0 + $channel_x1) / 2.0}]
 puts [format "pins: south channel from %.2f to %.2f um" $channel_x0 $channel_x1]
 
+# Find the middle band
+# The stream pins must face the middle band, because the macro bands reach both side edges and a pin
+# beside a macro leaves its register tens of microns away.
+set middle_y0 {}
+set middle_y1 {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![regexp {g_lane\W*([01])\W} [$inst getName] whole lane]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {$lane == 0} {
+    set y [expr {double([$box yMin]) / $dbu}]
+    if {$middle_y1 eq "" || $y < $middle_y1} {
+      set middle_y1 $y
+    }
+  } else {
+    set y [expr {double([$box yMax]) / $dbu}]
+    if {$middle_y0 eq "" || $y > $middle_y0} {
+      set middle_y0 $y
+    }
+  }
+}
+if {$middle_y0 eq "" || $middle_y1 eq "" || $middle_y1 - $middle_y0 < 60.0} {
+  error "pins: no middle band between the macro bands"
+}
+set stream_y0 [expr {$middle_y0 + 2.0}]
+set stream_y1 [expr {$middle_y1 - 2.0}]
+puts [format "pins: stream pins from %.2f to %.2f um" $stream_y0 $stream_y1]
+
 # Assign edges
 # The access side faces the switch fabric on the west and the mesh side the uplink MACs on the east.
 # Clocks, resets and the register port enter through the south channel, the test pins beside them.
-set_io_pin_constraint -pin_names [port_names {acc_*}] -region left:*
-set_io_pin_constraint -pin_names [port_names {mesh_*}] -region right:*
+set_io_pin_constraint -pin_names [port_names {acc_*}] -region left:$stream_y0-$stream_y1
+set_io_pin_constraint -pin_names [port_names {mesh_*}] -region right:$stream_y0-$stream_y1
 set span [expr {$south_pin_span / 2.0}]
 set_io_pin_constraint -pin_names [port_names {clk mgmt_clk rst_n mgmt_rst_n reg_*}] \
   -region bottom:[expr {$channel_centre - $span}]-[expr {$channel_centre + $span}]
