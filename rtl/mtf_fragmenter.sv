@@ -52,11 +52,12 @@ module mtf_fragmenter
   logic [11:0] slice;
   logic        last;
   logic [15:0] inner_words [8];
-  logic [16:0] inner_pair [4];
+  logic [17:0] inner_pair [3];
   logic [19:0] inner_base;
   logic [15:0] inner_total;
   logic [15:0] fragment_word;
   logic [15:0] outer_total;
+  logic [19:0] outer_sum;
   logic [15:0] inner_checksum;
   logic [15:0] outer_checksum;
   logic [11:0] payload_start;
@@ -64,14 +65,17 @@ module mtf_fragmenter
 
   logic        ipv6;
   logic        capwap;
-  logic [11:0] payload_bytes;
+  logic [11:0] slice_limit;
   logic [11:0] remaining;
+  logic [11:0] start_base;
+  logic [11:0] piece_base;
+  logic [16:0] partial_checksum;
+  logic        slice_short;
   logic [6:0]  template_length;
   logic [6:0]  outer_bytes;
   logic [15:0] original_fragment;
 
-  assign payload_bytes = 12'(inner_total_length - 16'd20);
-  assign remaining = payload_bytes - offset;
+  assign slice_short = remaining <= slice_limit;
   assign original_fragment = inner_words[7];
 
   // size the template and the outer IP and tunnel headers
@@ -115,20 +119,28 @@ module mtf_fragmenter
   end
 
   // compute the fields of the piece
+  // The result's fields are copied while idle, because they arrive late from the result queue and
+  // hold still until the last piece is taken. The bytes still to send count down beside the
+  // offset, so that a slice needs only a compare.
   always_ff @(posedge clk) begin
     if (step == STEP_IDLE) begin
       offset <= 12'd0;
       first <= 1'b1;
+      remaining <= 12'(inner_total_length - 16'd20);
     end
     if (step == STEP_READY && piece_take) begin
-      offset <= offset + slice_bytes;
+      offset <= offset + slice_limit;
       first <= 1'b0;
+      remaining <= remaining - slice_limit;
     end
 
     // take the outer layout and the inner header words that every piece shares
     if (step == STEP_IDLE) begin
       ipv6 <= outer_ipv6;
       capwap <= outer_capwap;
+      slice_limit <= slice_bytes;
+      start_base <= {5'd0, skip} + 12'd22;
+      partial_checksum <= outer_partial_checksum;
       inner_words[0] <= inner_word(inner_header, 0);
       inner_words[1] <= inner_word(inner_header, 2);
       inner_words[2] <= inner_word(inner_header, 4);
@@ -141,29 +153,30 @@ module mtf_fragmenter
 
     // cut the slice and sum the shared header words
     if (step == STEP_SLICE) begin
-      last <= remaining <= slice_bytes;
-      slice <= (remaining <= slice_bytes) ? remaining : slice_bytes;
-      inner_pair[0] <= {1'b0, inner_words[0]} + {1'b0, inner_words[1]};
-      inner_pair[1] <= {1'b0, inner_words[2]} + {1'b0, inner_words[3]};
-      inner_pair[2] <= {1'b0, inner_words[4]} + {1'b0, inner_words[5]};
-      inner_pair[3] <= {1'b0, inner_words[6]};
+      last <= slice_short;
+      slice <= slice_short ? remaining : slice_limit;
+      piece_base <= start_base + offset;
+      inner_pair[0] <= {2'd0, inner_words[0]} + {2'd0, inner_words[1]} + {2'd0, inner_words[2]};
+      inner_pair[1] <= {2'd0, inner_words[3]} + {2'd0, inner_words[4]};
+      inner_pair[2] <= {2'd0, inner_words[5]} + {2'd0, inner_words[6]};
     end
 
     // set the lengths and the fragment offset
     if (step == STEP_LENGTH) begin
-      inner_base <= {3'd0, inner_pair[0]} + {3'd0, inner_pair[1]} + {3'd0, inner_pair[2]} + {3'd0, inner_pair[3]};
+      inner_base <= {2'd0, inner_pair[0]} + {2'd0, inner_pair[1]} + {2'd0, inner_pair[2]};
       inner_total <= 16'd20 + {4'd0, slice};
       fragment_word <= {original_fragment[15:14], last ? original_fragment[13] : 1'b1,
                         original_fragment[12:0] + {4'd0, offset[11:3]}};
       outer_total <= {9'd0, outer_bytes} + 16'd38 + {4'd0, slice};
-      payload_start <= {5'd0, skip} + 12'd22 + offset;
-      payload_end <= {5'd0, skip} + 12'd22 + offset + slice;
+      outer_sum <= {3'd0, partial_checksum} + {13'd0, outer_bytes} + 20'd38 + {8'd0, slice};
+      payload_start <= piece_base;
+      payload_end <= piece_base + slice;
     end
 
     // fold the checksums
     if (step == STEP_SUM) begin
       inner_checksum <= checksum_of(inner_base + {4'd0, inner_total} + {4'd0, fragment_word});
-      outer_checksum <= checksum_of({3'd0, outer_partial_checksum} + {4'd0, outer_total});
+      outer_checksum <= checksum_of(outer_sum);
     end
   end
 

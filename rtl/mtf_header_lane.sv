@@ -55,6 +55,21 @@ module mtf_header_lane (
     logic [7:0] receive_peer;
   } route_t;
 
+  // add the halves of an IPv4 address and a constant, one carry short of a ones' complement sum
+  // Bit 16 is the carry out of bit 15, which is worth 1 and joins the sum in cycle 4. The constant
+  // is never 0, so the sum is not 0 either, and 0xFFFF stays the only form of zero after the fold.
+  function automatic logic [16:0] ones_sum(input logic [31:0] address, input logic [15:0] constant);
+    logic [15:0] high;
+    logic [15:0] low;
+    logic [15:0] bits;
+    logic [15:0] carries;
+    high = address[31:16];
+    low = address[15:0];
+    bits = high ^ low ^ constant;
+    carries = (high & low) | (high & constant) | (low & constant);
+    return {1'b0, bits} + {1'b0, carries[14:0], carries[15]};
+  endfunction
+
   // Registers named stageN_ are read in cycle N of a slot. Stage data loads through a clock gate
   // only behind a valid slot, so every use of it is qualified by that stage's valid bit.
 
@@ -370,6 +385,8 @@ module mtf_header_lane (
   logic [8:0] ap_index;
   logic [7:0] receive_peer;
   route_t route;
+  logic [12:0] length_base;
+  logic [3:0][12:0] length_choice;
   logic peer_lookup;
   logic ap_lookup;
   logic table_slot;
@@ -415,6 +432,16 @@ module mtf_header_lane (
   assign route.reason = stage2_lookup ? (hit ? REASON_WRONG_KIND : REASON_MISS) : stage2_reason;
   assign route.peer_index = stage2_recirc ? stage2_peer_q : way_peer_index;
   assign route.receive_peer = receive_peer;
+
+  // size the outer packet for every layout
+  // The entry's flags come late in cycle 3 from macros far from the lane logic, so the four lengths
+  // are summed here and registered, and the flags only pick one. Only a peer tunnel carries the
+  // inner tag.
+  assign length_base = {1'b0, stage2_carry.inner_length} + (route.to_peer ? 13'd4 : 13'd0);
+  assign length_choice[0] = length_base + 13'd22;
+  assign length_choice[1] = length_base + 13'd36;
+  assign length_choice[2] = length_base + 13'd42;
+  assign length_choice[3] = length_base + 13'd56;
 
   assign peer_lookup = stage2_valid & route.to_peer;
   assign ap_lookup = stage2_valid & route.to_ap;
@@ -467,6 +494,7 @@ module mtf_header_lane (
   logic stage3_clk;
   route_t stage3_route;
   carry_t stage3_carry;
+  logic [3:0][12:0] stage3_length_choice;
 
   // register which entry comes back
   always_ff @(posedge clk) begin
@@ -498,6 +526,7 @@ module mtf_header_lane (
   always_ff @(posedge stage3_clk) begin
     stage3_route <= route;
     stage3_carry <= stage2_carry;
+    stage3_length_choice <= length_choice;
   end
 
   // ------------------------------------------------------------------
@@ -508,21 +537,23 @@ module mtf_header_lane (
   logic [255:0] entry_next;
   logic next_ipv6;
   logic next_capwap;
+  logic held_capwap;
   logic [12:0] packet_length;
   logic [31:0] source_ipv4;
+  logic [4:0][16:0] header_sum_choice;
+  logic [16:0] header_sum;
+  logic [255:0] stage4_entry;
 
   assign entry_load = stage3_read_peer | stage3_read_ap_low | stage3_read_ap_high | stage3_read_client;
 
   // select the entry that was read
   assign entry_next = ({256{stage3_read_peer}} & {peer_read_data[1], peer_read_data[0]}) | ({256{stage3_read_ap_low}} & {ap_read_data[1], ap_read_data[0]}) | ({256{stage3_read_ap_high}} & {ap_read_data[3], ap_read_data[2]}) | ({256{stage3_read_client}} & {128'd0, client_entry});
 
-  // size the outer packet
-  // The length and the IPv4 source are taken here from the fresh entry, because cycle 4 needs them
-  // at its start for the MTU compare and the checksum. An AP tunnel is always CAPWAP, and only a
-  // peer tunnel carries the inner tag.
+  // pick the outer packet length
+  // An AP tunnel is always CAPWAP.
   assign next_ipv6 = entry_next[194];
   assign next_capwap = stage3_route.to_ap | entry_next[195];
-  assign packet_length = {1'b0, stage3_carry.inner_length} + (next_ipv6 ? 13'd40 : 13'd20) + (next_capwap ? 13'd16 : 13'd2) + (stage3_route.to_peer ? 13'd4 : 13'd0);
+  assign packet_length = stage3_length_choice[{next_ipv6, next_capwap}];
 
   // select the local IPv4 address
   // A remote anchor address is reached from the local foreign address, and a remote foreign
@@ -537,6 +568,25 @@ module mtf_header_lane (
     end
   end
 
+  // sum the checksum words that come from the registers
+  // Each sum holds the source address, version, IHL, flags and protocol (0x4500, 0x4000 and 17 or
+  // 97) for one outer layout, so that the late flags only pick one. Cycle 4 takes the protocol from
+  // the entry register, which holds its old value when no entry is read, so the pick does too.
+  assign header_sum_choice[0] = ones_sum(cfg.anchor_ipv4, 16'h8561);
+  assign header_sum_choice[1] = ones_sum(cfg.anchor_ipv4, 16'h8511);
+  assign header_sum_choice[2] = ones_sum(cfg.foreign_ipv4, 16'h8561);
+  assign header_sum_choice[3] = ones_sum(cfg.foreign_ipv4, 16'h8511);
+  assign header_sum_choice[4] = ones_sum(cfg.ap_ipv4, 16'h8511);
+  assign held_capwap = entry_load ? entry_next[195] : stage4_entry[195];
+
+  always_comb begin
+    if (stage3_route.to_ap) begin
+      header_sum = header_sum_choice[4];
+    end else begin
+      header_sum = header_sum_choice[{entry_next[196], held_capwap}];
+    end
+  end
+
   // ------------------------------------------------------------------
   // Stage 4 registers
   // ------------------------------------------------------------------
@@ -544,12 +594,12 @@ module mtf_header_lane (
   logic stage4_valid;
   logic stage4_table_read;
   logic entry_clk;
-  logic [255:0] stage4_entry;
   logic stage4_clk;
   route_t stage4_route;
   carry_t stage4_carry;
   logic [12:0] stage4_packet_length;
   logic [31:0] stage4_source_ipv4;
+  logic [16:0] stage4_header_sum;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -586,6 +636,7 @@ module mtf_header_lane (
     stage4_carry <= stage3_carry;
     stage4_packet_length <= packet_length;
     stage4_source_ipv4 <= source_ipv4;
+    stage4_header_sum <= header_sum;
   end
 
   // read the table entry back
@@ -687,14 +738,13 @@ module mtf_header_lane (
 
   // sum the partial IPv4 checksum
   // The total length and checksum words are left out, for the fold in cycle 5 and for the
-  // fragmenter. Version, IHL and flags (0x4500 and 0x4000) are merged into one word.
+  // fragmenter. The TTL is read here rather than with the source address, at the same edge as the
+  // TTL field of the header.
   mtf_lane_checksum u_checksum (
-    .word0 ({8'h85, entry_dscp, 2'b00}),
-    .word1 ({cfg.ttl, capwap ? 8'd17 : 8'd97}),
-    .word2 (stage4_source_ipv4[31:16]),
-    .word3 (stage4_source_ipv4[15:0]),
-    .word4 (entry_address[31:16]),
-    .word5 (entry_address[15:0]),
+    .word0 (stage4_header_sum[15:0]),
+    .word1 (entry_address[31:16]),
+    .word2 (entry_address[15:0]),
+    .word3 ({cfg.ttl, entry_dscp, 1'b0, stage4_header_sum[16]}),
     .sum   (partial_checksum)
   );
 

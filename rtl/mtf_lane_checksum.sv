@@ -1,12 +1,10 @@
-// Ones' complement sum of six words
+// Ones' complement sum of four words
 
 module mtf_lane_checksum (
   input  logic [15:0] word0,
   input  logic [15:0] word1,
   input  logic [15:0] word2,
   input  logic [15:0] word3,
-  input  logic [15:0] word4,
-  input  logic [15:0] word5,
   output logic [15:0] sum
 );
 
@@ -14,12 +12,12 @@ module mtf_lane_checksum (
   logic [15:0] carry_a;
   logic [15:0] sum_b;
   logic [15:0] carry_b;
-  logic [15:0] sum_c;
-  logic [15:0] carry_c;
-  logic [15:0] sum_d;
-  logic [15:0] carry_d;
-  logic [16:0] total;
-  logic [15:0] total_wrapped;
+  logic [15:0] generate_bits;
+  logic [15:0] propagate_bits;
+  logic [4:0][15:0] group_generate;
+  logic [4:0][15:0] group_propagate;
+  logic carry_around;
+  logic [15:0] carries;
 
   // The carry out of bit 15 is worth 1 in ones' complement arithmetic, so every carry vector is
   // rotated left by one bit instead of shifted.
@@ -29,19 +27,34 @@ module mtf_lane_checksum (
     return {majority[14:0], majority[15]};
   endfunction
 
-  // reduce six words to two
+  // reduce four words to two, the last word entering late
   assign sum_a = word0 ^ word1 ^ word2;
   assign carry_a = wrapped_carry(word0, word1, word2);
-  assign sum_b = word3 ^ word4 ^ word5;
-  assign carry_b = wrapped_carry(word3, word4, word5);
-  assign sum_c = sum_a ^ carry_a ^ sum_b;
-  assign carry_c = wrapped_carry(sum_a, carry_a, sum_b);
-  assign sum_d = sum_c ^ carry_c ^ carry_b;
-  assign carry_d = wrapped_carry(sum_c, carry_c, carry_b);
+  assign sum_b = sum_a ^ carry_a ^ word3;
+  assign carry_b = wrapped_carry(sum_a, carry_a, word3);
 
   // add the last two with an end-around carry
-  assign total = {1'b0, sum_d} + {1'b0, carry_d};
-  assign total_wrapped = sum_d + carry_d + 16'd1;
-  assign sum = total[16] ? total_wrapped : total[15:0];
+  // The carry out of the prefix tree feeds back as the carry in, through one AND-OR level, instead
+  // of selecting between a sum and a sum plus one.
+  assign generate_bits = sum_b & carry_b;
+  assign propagate_bits = sum_b ^ carry_b;
+  assign group_generate[0] = generate_bits;
+  assign group_propagate[0] = propagate_bits;
+
+  for (genvar level = 0; level < 4; level++) begin : g_prefix
+    for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_bit
+      if (bit_index >= (1 << level)) begin : g_join
+        assign group_generate[level+1][bit_index] = group_generate[level][bit_index] | (group_propagate[level][bit_index] & group_generate[level][bit_index-(1<<level)]);
+        assign group_propagate[level+1][bit_index] = group_propagate[level][bit_index] & group_propagate[level][bit_index-(1<<level)];
+      end else begin : g_pass
+        assign group_generate[level+1][bit_index] = group_generate[level][bit_index];
+        assign group_propagate[level+1][bit_index] = group_propagate[level][bit_index];
+      end
+    end
+  end
+
+  assign carry_around = group_generate[4][15];
+  assign carries = {group_generate[4][14:0] | (group_propagate[4][14:0] & {15{carry_around}}), carry_around};
+  assign sum = propagate_bits ^ carries;
 
 endmodule
