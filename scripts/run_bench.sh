@@ -64,7 +64,7 @@ run_one() {
 # Compiled simulator, as sign-off builds and runs it
 if [ "$mode" = verilator ] || [ "$mode" = all ]; then
   echo "Building the testbench for Verilator in $out/verilator"
-  if ! verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
        -Itb -Irtl --top-module mtf_tb -Mdir "$out/verilator" "${files[@]}" > "$out/verilator_build.log" 2>&1; then
     echo "FAIL Verilator build, see $out/verilator_build.log"
     exit 1

@@ -48,7 +48,6 @@ package mtf_tb_env_pkg;
     int unsigned seed = 1;
     longint watchdog_cycles = 400000;
     bit verbose = 0;
-    int reset_entry = 2;
     bit mgmt_armed = 0;
 
     function new(virtual mtf_stream_if acc_in, virtual mtf_stream_if acc_out, virtual mtf_stream_if mesh_in,
@@ -84,8 +83,8 @@ package mtf_tb_env_pkg;
     logic [31:0] window_data;
 
     int ingress_sequence[2];
+    realtime fed_first_time[2];
     bit discard[2];
-    bit core_lost;
     longint discarded_frames;
     longint lost_frames;
     bit loopback;
@@ -105,6 +104,8 @@ package mtf_tb_env_pkg;
     bit core_ready_seen;
     realtime core_release_time;
     realtime core_fall_time;
+    realtime core_first_low_edge;
+    realtime core_first_high_edge;
     int mgmt_low_edges;
     bit reg_prev_ack;
 
@@ -165,19 +166,25 @@ package mtf_tb_env_pkg;
       prediction_list_t new_outputs;
       bit has_new;
       int order;
-      if (core_lost) begin
-        lost_frames++;
-        return;
-      end
-      if (discard[ingress]) begin
-        discard[ingress] = 0;
-        discarded_frames++;
-        return;
+
+      // A frame whose last beat was taken while rst_n was low is lost, and the first frame after
+      // the reset is discarded by its ingress.
+      if (core_first_low_edge > 0 && frame.last_time >= core_first_low_edge) begin
+        if (frame.last_time < core_first_high_edge) begin
+          lost_frames++;
+          return;
+        end
+        if (discard[ingress]) begin
+          discard[ingress] = 0;
+          discarded_frames++;
+          return;
+        end
       end
       if (frame.tag == 1) begin
         moved_sent++;
       end
       order = ingress_sequence[ingress]++;
+      fed_first_time[ingress] = frame.first_time;
       if (ingress == 0) begin
         model.access_frame(frame.data, frame.tuser);
       end else begin
@@ -258,9 +265,10 @@ package mtf_tb_env_pkg;
     //--------------------------------------------------------------------------------------------
     // core reset monitor
 
-    // The ports are registered, so a reset that falls between edges reaches them at the next
-    // edge: they are judged from the second edge after rst_n falls to the 256th after it rises.
-    // The reset_entry plusarg moves that first edge, only to look past a late reset while debugging.
+    // Edges are counted from the first at which rst_n is seen low. The reset acts from edge
+    // RESET_EDGE and the ingress tready falls one edge before it. The ports are judged from those
+    // edges until the 256th edge after rst_n rises, and the bench drops its predictions two edges
+    // after the reset acts, once the frames that left before it have been matched.
     task core_monitor();
       forever begin
         @(posedge control.clk);
@@ -270,17 +278,20 @@ package mtf_tb_env_pkg;
           if (core_low_edges == 1) begin
             core_in_reset = 1;
             core_ready_seen = 0;
-            core_lost = 1;
+            core_first_low_edge = $realtime;
+            core_first_high_edge = 1.0e12;
             discard[0] = 1;
             discard[1] = 1;
+          end
+          if (core_low_edges == RESET_EDGE) begin
             acc_sink.reset_active = 1;
             mesh_sink.reset_active = 1;
+            if (core_armed) begin
+              acc_sink.expect_abort = 1;
+              mesh_sink.expect_abort = 1;
+            end
           end
-          if (core_low_edges == reset_entry && core_armed) begin
-            acc_sink.expect_abort = 1;
-            mesh_sink.expect_abort = 1;
-          end
-          if (core_low_edges == reset_entry + 4) begin
+          if (core_low_edges == RESET_EDGE + 2) begin
             board.flush();
             model.core_reset();
             alt_model = null;
@@ -293,8 +304,10 @@ package mtf_tb_env_pkg;
         end else begin
           if (core_in_reset) begin
             core_high_edges++;
-            core_lost = 0;
-            if (core_high_edges == 1 && core_low_edges < reset_entry + 4) begin
+            if (core_high_edges == 1) begin
+              core_first_high_edge = $realtime;
+            end
+            if (core_high_edges == 1 && core_low_edges < RESET_EDGE + 2) begin
               bench_fail("bench: core reset shorter than the flush point");
             end
 
@@ -322,15 +335,26 @@ package mtf_tb_env_pkg;
             core_in_reset = 0;
           end
         end
+
+        // ports idle in reset and in the clear
         begin
-          bit quiet;
-          quiet = core_armed && ((!control.rst_n && core_low_edges >= reset_entry) ||
-                                 (control.rst_n && core_in_reset && core_high_edges <= 256));
-          acc_sink.quiet = quiet;
-          mesh_sink.quiet = quiet;
-          if (quiet && (acc_in.tready !== 1'b0 || mesh_in.tready !== 1'b0)) begin
-            bench_fail($sformatf("ingress tready %b %b while the core is in reset or clearing",
-                                 acc_in.tready, mesh_in.tready));
+          bit clearing;
+          bit ingress_quiet;
+          bit egress_quiet;
+          string when;
+          clearing = control.rst_n && core_in_reset && core_high_edges <= 256;
+          ingress_quiet = core_armed && ((!control.rst_n && core_low_edges >= RESET_EDGE - 1) || clearing);
+          egress_quiet = core_armed && ((!control.rst_n && core_low_edges >= RESET_EDGE) || clearing);
+          if (control.rst_n) begin
+            when = $sformatf("edge %0d after rst_n rose", core_high_edges);
+          end else begin
+            when = $sformatf("edge %0d after rst_n fell", core_low_edges);
+          end
+          if (ingress_quiet && (acc_in.tready !== 1'b0 || mesh_in.tready !== 1'b0)) begin
+            bench_fail($sformatf("ingress tready %b %b at %s", acc_in.tready, mesh_in.tready, when));
+          end
+          if (egress_quiet && (acc_out.tvalid !== 1'b0 || mesh_out.tvalid !== 1'b0)) begin
+            bench_fail($sformatf("egress tvalid %b %b at %s", acc_out.tvalid, mesh_out.tvalid, when));
           end
         end
         if (core_armed && !core_in_reset && $isunknown({acc_in.tready, mesh_in.tready})) begin
@@ -348,8 +372,9 @@ package mtf_tb_env_pkg;
         @(posedge control.mgmt_clk);
         if (!control.mgmt_rst_n) begin
           mgmt_low_edges++;
-          if (mgmt_armed && mgmt_low_edges >= reset_entry && reg_port.reg_ack !== 1'b0) begin
-            bench_fail("reg_ack is not 0 while mgmt_rst_n is low");
+          if (mgmt_armed && mgmt_low_edges >= RESET_EDGE && reg_port.reg_ack !== 1'b0) begin
+            bench_fail($sformatf("reg_ack is %b at edge %0d after mgmt_rst_n fell", reg_port.reg_ack,
+                                 mgmt_low_edges));
           end
         end else begin
           mgmt_low_edges = 0;
@@ -882,15 +907,14 @@ package mtf_tb_env_pkg;
       void'($value$plusargs("seed=%d", seed));
       void'($value$plusargs("watchdog=%d", watchdog_cycles));
       void'($value$plusargs("period_ns=%f", period_ns));
-      void'($value$plusargs("reset_entry=%d", reset_entry));
       random = new(seed);
       model = new();
       alt_model = null;
       board = new();
       acc_source = new(acc_in, "acc_in", seed + 11);
       mesh_source = new(mesh_in, "mesh_in", seed + 13);
-      acc_sink = new(acc_out, "acc_out", seed + 17);
-      mesh_sink = new(mesh_out, "mesh_out", seed + 19);
+      acc_sink = new(acc_out, control, "acc_out", seed + 17);
+      mesh_sink = new(mesh_out, control, "mesh_out", seed + 19);
       regs = new(reg_port);
       verbose = $test$plusargs("verbose");
       model.verbose = verbose;
@@ -902,7 +926,6 @@ package mtf_tb_env_pkg;
       ingress_sequence[1] = 0;
       discard[0] = 0;
       discard[1] = 0;
-      core_lost = 0;
       discarded_frames = 0;
       lost_frames = 0;
       loopback = 0;

@@ -29,6 +29,10 @@ package mtf_tb_pkg;
   localparam logic [15:0] REG_MESH_LENGTH_ERRORS = 16'h0108;
   localparam logic [15:0] REG_FRAGMENTS = 16'h010C;
 
+  // A reset acts at this rising edge of its own clock after its pin falls, and the ingress
+  // tready falls one edge earlier.
+  localparam int RESET_EDGE = 5;
+
   localparam logic [31:0] ID_VALUE = 32'h4D54_4601;
   localparam logic [31:0] UDP_TTL_RESET = 32'h0040_147F;
 

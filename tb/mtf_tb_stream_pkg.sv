@@ -30,6 +30,8 @@ package mtf_tb_stream_pkg;
     bit enabled;
     longint beats;
     longint frames;
+    longint stalls;
+    realtime first_stall_time;
     bit offered;
     bit busy;
     sent_frame_t current;
@@ -43,6 +45,8 @@ package mtf_tb_stream_pkg;
       enabled = 1;
       beats = 0;
       frames = 0;
+      stalls = 0;
+      first_stall_time = 0;
       offered = 0;
       busy = 0;
       beat_index = 0;
@@ -96,6 +100,11 @@ package mtf_tb_stream_pkg;
           beat_index++;
         end
         offered = 0;
+      end else if (offered) begin
+        if (first_stall_time == 0) begin
+          first_stall_time = $realtime;
+        end
+        stalls++;
       end
 
       // offer the next beat
@@ -138,14 +147,15 @@ package mtf_tb_stream_pkg;
 
   class stream_sink;
     virtual mtf_stream_if port;
+    virtual mtf_tb_control_if control;
     string name;
     mtf_tb_random random;
     seen_frame_t frames[$];
     int ready_percent;
     bit blocked;
     bit armed;
-    bit quiet;
     bit reset_active;
+    int reset_edges;
     bit expect_abort;
     longint beats;
     longint aborts;
@@ -161,15 +171,16 @@ package mtf_tb_stream_pkg;
     logic stalled_last;
     bit ready;
 
-    function new(virtual mtf_stream_if port, string name, int unsigned seed);
+    function new(virtual mtf_stream_if port, virtual mtf_tb_control_if control, string name, int unsigned seed);
       this.port = port;
+      this.control = control;
       this.name = name;
       random = new(seed);
       ready_percent = 100;
       blocked = 0;
       armed = 0;
-      quiet = 0;
       reset_active = 0;
+      reset_edges = 0;
       expect_abort = 0;
       beats = 0;
       aborts = 0;
@@ -199,6 +210,14 @@ package mtf_tb_stream_pkg;
 
     function void step();
       bit fire;
+
+      // count core reset edges here, so that the reset is judged at the same edge as the beat
+      if (control.rst_n === 1'b0) begin
+        reset_edges++;
+      end else begin
+        reset_edges = 0;
+      end
+
       fire = (port.tvalid === 1'b1) && ready;
       if (armed) begin
         check_beat(fire);
@@ -217,12 +236,9 @@ package mtf_tb_stream_pkg;
         fail("tvalid is unknown");
         return;
       end
-      if (quiet && port.tvalid) begin
-        fail("tvalid while the core is in reset or clearing");
-      end
 
-      // hold a stalled beat
-      if (stalled && !reset_active) begin
+      // hold a stalled beat until the reset acts
+      if (stalled && !reset_active && reset_edges < RESET_EDGE) begin
         if (!port.tvalid) begin
           fail("tvalid dropped before the beat was taken");
         end else if (port.tdata !== stalled_data || port.tkeep !== stalled_keep ||

@@ -1,8 +1,9 @@
 // Runs of the top-level testbench
 
   bit generating = 0;
-  int stress_forward_percent = 30;
-  int stress_moved_percent = 50;
+  int stress_miss_percent = 25;
+  int stress_moved_percent = 40;
+  int stress_mesh_miss_percent = 10;
   string traffic_mix = "";
   int acc_ready_percent = 100;
 
@@ -48,7 +49,14 @@
     case (traffic_mix)
       "workload": send_native(pick('{"w0", "w1", "w2", "w3"}), spread_length(64, 1518));
       "stress": begin
-        if (random.chance(stress_forward_percent)) begin
+        if (!random.chance(stress_miss_percent)) begin
+          send_native(pick('{"s0", "s1"}), 64);
+        end else begin
+          acc_source.send(client_frame(random, random_mac(), random_mac(), 64), access_tuser(64, 12'd40));
+        end
+      end
+      "short": begin
+        if (random.chance(30)) begin
           send_native(pick('{"s0", "s1"}), random.range(14, 20));
         end else begin
           bytes_t frame;
@@ -107,7 +115,18 @@
         send_mesh(name, clients[name].peer, 1, spread_length(64, 1400));
       end
       "stress": begin
-        if (random.chance(stress_moved_percent)) begin
+        int roll;
+        roll = random.range(0, 99);
+        if (roll < stress_moved_percent) begin
+          send_mesh(pick('{"s2", "s3"}), 2, 0, 28, 0, 2, 1);
+        end else if (roll < 100 - stress_mesh_miss_percent) begin
+          send_mesh(pick('{"s0", "s1"}), 2, 1, 28);
+        end else begin
+          mesh_source.send(mesh_frame(2, 1, client_frame(random, random_mac(), random_mac(), 28, 1, 12'd40)), 32'h0);
+        end
+      end
+      "short": begin
+        if (random.chance(50)) begin
           send_mesh(pick('{"s2", "s3"}), 2, 0, random.range(18, 28), 0, 2, 1);
         end else begin
           send_mesh(pick('{"s0", "s1"}), 2, 1, random.range(18, 28));
@@ -193,57 +212,199 @@
   endtask
 
   //--------------------------------------------------------------------------------------------
-  // stress: short frames and recirculation above one head a cycle
+  // stress: two heads taken in one cycle, then short frames with recirculation and misses
+
+  bytes_t timed_access;
+  logic [31:0] timed_tuser;
+  bytes_t timed_mesh;
+
+  function int cycles_between(realtime first, realtime last);
+    return int'((last - first) / period_ns);
+  endfunction
+
+  // Send the prepared frames from idle, the mesh frame's first beat offset cycles after the access
+  // frame's, and give each frame's latency from its first beat in to its first beat out.
+  task timed_send(bit with_access, bit with_mesh, int offset, output int access_latency,
+                  output int mesh_latency, output int actual_offset);
+    int access_step;
+    int mesh_step;
+    access_latency = -1;
+    mesh_latency = -1;
+    actual_offset = 0;
+    drain();
+
+    // hold both sources, then release each at its own edge
+    captured_acc.delete();
+    captured_mesh.delete();
+    capture_acc = 1;
+    capture_mesh = 1;
+    acc_source.enabled = 0;
+    mesh_source.enabled = 0;
+    if (with_access) begin
+      acc_source.send(timed_access, timed_tuser);
+    end
+    if (with_mesh) begin
+      mesh_source.send(timed_mesh, 32'h0);
+    end
+    access_step = offset < 0 ? -offset : 0;
+    mesh_step = offset > 0 ? offset : 0;
+    for (int step = 0; step <= access_step || step <= mesh_step; step++) begin
+      @(posedge control.clk);
+      #(period_ns * 0.25);
+      if (step == access_step) begin
+        acc_source.enabled = 1;
+      end
+      if (step == mesh_step) begin
+        mesh_source.enabled = 1;
+      end
+    end
+    drain();
+    capture_acc = 0;
+    capture_mesh = 0;
+
+    // an access frame leaves on mesh_out and a mesh frame on acc_out
+    if (with_access) begin
+      if (captured_mesh.size() != 1) begin
+        bench_fail($sformatf("stress: %0d frames on mesh_out for one access frame", captured_mesh.size()));
+      end else begin
+        access_latency = cycles_between(fed_first_time[0], captured_mesh[0].first_time);
+      end
+    end
+    if (with_mesh) begin
+      if (captured_acc.size() != 1) begin
+        bench_fail($sformatf("stress: %0d frames on acc_out for one mesh frame", captured_acc.size()));
+      end else begin
+        mesh_latency = cycles_between(fed_first_time[1], captured_acc[0].first_time);
+      end
+    end
+    if (with_access && with_mesh) begin
+      actual_offset = cycles_between(fed_first_time[0], fed_first_time[1]);
+    end
+  endtask
+
+  // Compare each frame of a pair sent together with the same frame sent alone just before. A lane
+  // takes one head a cycle, so when both heads are ready in one cycle a single lane would leave
+  // one of them a cycle late.
+  task compare_latencies(string label, int widest, output int trials);
+    int access_alone;
+    int mesh_alone;
+    int access_together;
+    int mesh_together;
+    int ignored;
+    int offset_seen;
+    int delayed;
+    trials = 0;
+    delayed = 0;
+    if (timed_access.size() != timed_mesh.size()) begin
+      bench_fail($sformatf("bench: %s are %0d and %0d bytes", label, timed_access.size(), timed_mesh.size()));
+    end
+    for (int offset = -widest; offset <= widest; offset++) begin
+      timed_send(1, 0, 0, access_alone, ignored, ignored);
+      timed_send(0, 1, 0, ignored, mesh_alone, ignored);
+      timed_send(1, 1, offset, access_together, mesh_together, offset_seen);
+      if (offset_seen != offset) begin
+        bench_fail($sformatf("stress: %s first beats %0d cycles apart, %0d intended", label, offset_seen, offset));
+      end
+      if (access_together != access_alone || mesh_together != mesh_alone) begin
+        delayed++;
+        bench_fail($sformatf("stress: %s with first beats %0d cycles apart took %0d and %0d cycles, alone %0d and %0d",
+                             label, offset, access_together, mesh_together, access_alone, mesh_alone));
+      end
+      trials++;
+    end
+    $display("BENCH stress: %s, %0d alignments, %0d with a frame delayed (alone %0d and %0d cycles)",
+             label, trials, delayed, access_alone, mesh_alone);
+  endtask
 
   task run_stress();
     longint start;
-    longint heads;
+    longint window;
     longint access_frames;
     longint mesh_frames;
     longint moved;
-    longint window;
-    longint head_rate;
+    longint heads;
+    longint host_before;
+    longint acc_in_beats;
+    longint mesh_out_beats;
+    longint mesh_in_beats;
+    longint acc_out_beats;
+    longint acc_in_stalls;
+    longint mesh_in_stalls;
+    longint toward_mesh;
+    longint toward_access;
+    int trials;
+    int total_trials;
     configure(0);
     install_peer(1);
     install_peer(2);
+    install_ap(3);
     define_client("s0", 12'd40, 48'h02_5A_00_00_00_01, KIND_ANCHOR, 2);
     define_client("s1", 12'd40, 48'h02_5A_00_00_00_02, KIND_ANCHOR, 2);
     define_client("s2", 12'd41, 48'h02_5A_00_00_00_03, KIND_MOVED, 2, 0, 1);
     define_client("s3", 12'd41, 48'h02_5A_00_00_00_04, KIND_MOVED, 2, 0, 1);
+    define_client("s4", 12'd42, 48'h02_5A_00_00_00_05, KIND_FOREIGN, 1, 3);
     foreach (clients[name]) begin
       install_client(name);
     end
-    void'($value$plusargs("forward=%d", stress_forward_percent));
-    void'($value$plusargs("moved=%d", stress_moved_percent));
-    $display("BENCH stress: tables written, short frames start");
+    $display("BENCH stress: tables written, heads of both ingresses at every alignment");
 
-    // heads at light back-pressure
-    acc_sink.ready_percent = 95;
-    mesh_sink.ready_percent = 95;
+    // 64-byte native downlink against a 64-byte EtherIP uplink
+    total_trials = 0;
+    timed_access = client_frame(random, clients["s0"].mac, random_mac(), 64);
+    timed_tuser = access_tuser(64, clients["s0"].vlan);
+    timed_mesh = mesh_frame(2, 1, client_frame(random, random_mac(), clients["s1"].mac, 28, 1, clients["s1"].vlan));
+    compare_latencies("native and EtherIP frames of 64 bytes", 6, trials);
+    total_trials += trials;
+
+    // 64-byte CAPWAP uplink from an AP against a 64-byte frame for that AP
+    timed_access = ap_frame(3, client_frame(random, random_mac(), clients["s4"].mac, 14));
+    timed_tuser = access_tuser(timed_access.size(), clients["s4"].vlan, 0, 1);
+    timed_mesh = mesh_frame(2, 0, client_frame(random, clients["s4"].mac, random_mac(), 28, 1, clients["s4"].vlan));
+    compare_latencies("AP uplink and AP downlink of 64 bytes", 6, trials);
+    total_trials += trials;
+
+    // 128-byte native downlink against a 128-byte CAPWAP uplink
+    timed_access = client_frame(random, clients["s1"].mac, random_mac(), 128);
+    timed_tuser = access_tuser(128, clients["s1"].vlan);
+    timed_mesh = mesh_frame(1, 1, client_frame(random, random_mac(), clients["s0"].mac, 78, 1, clients["s0"].vlan));
+    compare_latencies("native and CAPWAP frames of 128 bytes", 6, trials);
+    total_trials += trials;
+    $display("BENCH stress: %0d alignments compared", total_trials);
+
+    // 64-byte frames on both ingresses with recirculation and misses
+    $display("BENCH stress: 64-byte frames on both ingresses with MOVED frames and misses");
+    void'($value$plusargs("miss=%d", stress_miss_percent));
+    void'($value$plusargs("moved=%d", stress_moved_percent));
+    void'($value$plusargs("mesh_miss=%d", stress_mesh_miss_percent));
+    host_before = model.reg_read(REG_HOST_FRAMES);
     start_traffic("stress", 6);
     cycles(400);
     start = cycle;
     access_frames = acc_source.frames;
     mesh_frames = mesh_source.frames;
     moved = moved_sent;
-    cycles(2500);
+    cycles(3000);
     window = cycle - start;
     access_frames = acc_source.frames - access_frames;
     mesh_frames = mesh_source.frames - mesh_frames;
     moved = moved_sent - moved;
     heads = access_frames + mesh_frames + moved;
-    head_rate = rate(heads, window);
-    $display("BENCH stress: %0d access, %0d mesh and %0d pass-two heads in %0d cycles, %0d heads per 1000 cycles",
-             access_frames, mesh_frames, moved, window, head_rate);
-    if (head_rate <= 1000) begin
-      bench_fail($sformatf("stress: %0d heads per 1000 cycles does not show two heads in a cycle", head_rate));
+    stop_traffic();
+    drain();
+    $display("BENCH stress: %0d access, %0d mesh and %0d pass-two heads in %0d cycles, %0d host frames",
+             access_frames, mesh_frames, moved, window, model.reg_read(REG_HOST_FRAMES) - host_before);
+    $display("FIGURE heads_per_kcycle %0d", rate(heads, window));
+    if (moved == 0 || model.reg_read(REG_HOST_FRAMES) == host_before) begin
+      bench_fail("bench: the stress mix had no MOVED frame or no miss");
     end
 
-    // heavy random back-pressure and ingress gaps
+    // shorter frames under heavy random back-pressure and ingress gaps
+    $display("BENCH stress: frames under 64 bytes with back-pressure and gaps");
     acc_sink.ready_percent = 50;
     mesh_sink.ready_percent = 60;
     acc_source.gap_percent = 10;
     mesh_source.gap_percent = 10;
+    start_traffic("short", 6);
     cycles(2000);
     stop_traffic();
     drain();
@@ -252,6 +413,49 @@
     acc_source.gap_percent = 0;
     mesh_source.gap_percent = 0;
     check_counters('{1, 2});
+
+    // 64-byte frames with no host frame and no recirculation, which the throughput rule covers
+    $display("BENCH stress: 64-byte frames in both directions with no host frame");
+    stress_miss_percent = 0;
+    stress_moved_percent = 0;
+    stress_mesh_miss_percent = 0;
+    start_traffic("stress", 6);
+    cycles(400);
+    start = cycle;
+    acc_in_beats = acc_source.beats;
+    mesh_out_beats = mesh_sink.beats;
+    mesh_in_beats = mesh_source.beats;
+    acc_out_beats = acc_sink.beats;
+    acc_in_stalls = acc_source.stalls;
+    mesh_in_stalls = mesh_source.stalls;
+    acc_source.first_stall_time = 0;
+    mesh_source.first_stall_time = 0;
+    cycles(3000);
+    window = cycle - start;
+    acc_in_beats = acc_source.beats - acc_in_beats;
+    mesh_out_beats = mesh_sink.beats - mesh_out_beats;
+    mesh_in_beats = mesh_source.beats - mesh_in_beats;
+    acc_out_beats = acc_sink.beats - acc_out_beats;
+    acc_in_stalls = acc_source.stalls - acc_in_stalls;
+    mesh_in_stalls = mesh_source.stalls - mesh_in_stalls;
+    stop_traffic();
+    drain();
+    toward_mesh = rate(acc_in_beats > mesh_out_beats ? acc_in_beats : mesh_out_beats, window);
+    toward_access = rate(mesh_in_beats > acc_out_beats ? mesh_in_beats : acc_out_beats, window);
+    $display("BENCH stress: acc_in %0d, mesh_out %0d, mesh_in %0d, acc_out %0d beats in %0d cycles",
+             acc_in_beats, mesh_out_beats, mesh_in_beats, acc_out_beats, window);
+    $display("BENCH stress: access to mesh %0d, mesh to access %0d beats per 1000 cycles; a beat waited on acc_in in %0d cycles and on mesh_in in %0d",
+             toward_mesh, toward_access, acc_in_stalls, mesh_in_stalls);
+
+    // Allow five beats in 1000 for the edges of the window.
+    if (toward_mesh < 995) begin
+      bench_fail($sformatf("stress: 64-byte frames toward the mesh side carry %0d beats per 1000 cycles; acc_in_tready first low with a beat waiting at %0.3f ns (cycle %0d)",
+                           toward_mesh, acc_source.first_stall_time, int'(acc_source.first_stall_time / period_ns + 0.5)));
+    end
+    if (toward_access < 995) begin
+      bench_fail($sformatf("stress: 64-byte frames toward the access side carry %0d beats per 1000 cycles; mesh_in_tready first low with a beat waiting at %0.3f ns (cycle %0d)",
+                           toward_access, mesh_source.first_stall_time, int'(mesh_source.first_stall_time / period_ns + 0.5)));
+    end
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -1055,6 +1259,7 @@
     logic [31:0] ignored;
     bit done;
     realtime request;
+    realtime rise;
     done = 0;
     request = regs.request_time;
     fork
@@ -1071,13 +1276,15 @@
     if (!done) begin
       bench_fail($sformatf("no acknowledge for a write with the core reset %0d cycles into it", offset));
     end
-    // 0: acknowledged before the reset, 2: after the clear, 1: in between
-    if (regs.ack_time - 4.001 < core_fall_time) begin
+    // Sort by the edge at which reg_ack rose: before rst_n fell (0, erased by the reset), up to 4
+    // management cycles after it (1, either value), or later (2, kept).
+    rise = regs.ack_time - (mgmt_half_high_ns + mgmt_half_low_ns);
+    if (rise < core_fall_time) begin
       outcome = 0;
-    end else if (regs.ack_time - 4.001 > core_release_time + 260 * period_ns) begin
-      outcome = 2;
-    end else begin
+    end else if (rise <= core_fall_time + 4 * (mgmt_half_high_ns + mgmt_half_low_ns)) begin
       outcome = 1;
+    end else begin
+      outcome = 2;
     end
     while (core_in_reset && core_high_edges < 300) begin
       @(posedge control.clk);
@@ -1111,13 +1318,13 @@
       if (outcome == 0 && data !== 32'h0) begin
         bench_fail($sformatf("reset %0d cycles into a write acknowledged before it: TABLE_DATA2 reads %h", offset, data));
       end else if (outcome == 2 && data !== value) begin
-        bench_fail($sformatf("reset %0d cycles into a write that was pending across it: TABLE_DATA2 reads %h",
-                             offset, data));
+        bench_fail($sformatf("reset %0d cycles into a write acknowledged %0.1f ns after rst_n fell: TABLE_DATA2 reads %h",
+                             offset, regs.ack_time - core_fall_time, data));
       end else if (outcome == 1 && data !== value && data !== 32'h0) begin
         bench_fail($sformatf("reset %0d cycles into a write: TABLE_DATA2 reads %h", offset, data));
       end
     end
-    $display("BENCH core_reset_reg: data register, %0d acknowledged before the reset, %0d in it, %0d after the clear",
+    $display("BENCH core_reset_reg: data register, %0d acknowledged before the reset, %0d within 4 management cycles of it, %0d later",
              counts[0], counts[1], counts[2]);
 
     // table write command with the core reset in the transfer
@@ -1149,7 +1356,7 @@
         end
       end
     end
-    $display("BENCH core_reset_reg: table command, %0d acknowledged before the reset, %0d in it, %0d after the clear",
+    $display("BENCH core_reset_reg: table command, %0d acknowledged before the reset, %0d within 4 management cycles of it, %0d later",
              counts[0], counts[1], counts[2]);
     model.core_reset();
     register_log.delete();
@@ -1251,12 +1458,12 @@
       check_entry(TABLE_CLIENT, client_index(client));
     end
 
-    // a request raised while mgmt_rst_n is low is not taken
+    // raise a request once the management reset acts, which must not be taken
     @(posedge control.mgmt_clk);
     #1.0;
     control.mgmt_rst_n = 0;
     regs.abandon = 1;
-    repeat (2) @(posedge control.mgmt_clk);
+    repeat (RESET_EDGE - 1) @(posedge control.mgmt_clk);
     reg_port.reg_req <= 1'b1;
     reg_port.reg_we <= 1'b1;
     reg_port.reg_addr <= REG_TABLE_DATA5;
