@@ -14,7 +14,7 @@ include tools/tools.mk
 export FLOW_HOME
 STAGE_ENV = BUILD_DIR=$(BUILD) SDC_FILE=$(FLOW_SDC) NETLIST=$(SYNTH_DIR)/mtf.v
 
-.PHONY: all synth floorplan macros pins grid scan_swap global_place scan_stitch repair detail_place place cts cts_repair clock global_route detail_route route check early clean FORCE
+.PHONY: all synth floorplan macros pins grid scan_swap global_place scan_stitch repair detail_place place check early clean FORCE
 all: place
 
 # Stage inputs by content
@@ -60,15 +60,9 @@ $(eval $(call stage,6_global_place,global_place,$(BUILD)/5_scan_swap.odb))
 $(eval $(call stage,7_scan_stitch,scan_stitch,$(BUILD)/6_global_place.odb))
 $(eval $(call stage,8_repair,repair,$(BUILD)/7_scan_stitch.odb))
 $(eval $(call stage,9_detail_place,detail_place,$(BUILD)/8_repair.odb))
-$(eval $(call stage,10_cts,cts,$(BUILD)/9_detail_place.odb))
-$(eval $(call stage,11_cts_repair,cts_repair,$(BUILD)/10_cts.odb))
-$(eval $(call stage,12_global_route,global_route,$(BUILD)/11_cts_repair.odb))
-$(eval $(call stage,13_detail_route,detail_route,$(BUILD)/12_global_route.odb))
 
 floorplan: grid
 place: detail_place
-clock: cts_repair
-route: detail_route
 
 # Floorplan and scan check
 CHECK_DEF ?= $(BUILD)/9_detail_place.def
@@ -82,5 +76,21 @@ early: $(BUILD)/9_detail_place.odb
 clean:
 	rm -rf $(BUILD)
 
+# Clock tree, routing and hand-off views
+include flow/backend.mk
+
 # Simulations and equivalence
 include tools/simulation.mk tools/eqcheck.mk
+
+# Continuous integration
+# The test command of the README: the sign-off checks that need only the sources, the flow at full
+# size as far as it closes (placement), the floorplan and scan check, the early sign-off on the
+# placed layout, equivalence, the scan shift and the four-state reset check.
+ci:
+	signoff run signoff/mtf.toml --only lock,design,bench --out build/signoff-ci
+	$(MAKE) place
+	$(MAKE) check
+	signoff run signoff/mtf.toml --early $(BUILD)/9_detail_place.def --out build/signoff-early
+	$(MAKE) eqcheck
+	$(MAKE) scan_shift
+	$(MAKE) reset_xcheck

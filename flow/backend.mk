@@ -1,0 +1,88 @@
+# Back-end stages
+
+BACKEND_ENV = $(STAGE_ENV) THREADS=$(THREADS)
+KLAYOUT_PYTHON ?= python3
+VIEW_DIR := $(BUILD)/views
+REPORT_DIR := $(BUILD)/reports
+
+.PHONY: cts route eco fill final gds picture views handoff clock-report cell-shares
+
+# Stages after placement
+# backend_stage NAME SCRIPT PREVIOUS: as the layout stages, with the thread count passed on.
+define backend_stage
+$(BUILD)/$(1).inputs: flow/$(2).tcl $(FLOW_COMMON) $(SDC_FILES) $(3) FORCE
+	$$(hash_inputs)
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
+	@mkdir -p $(BUILD)/logs
+	$(BACKEND_ENV) $(PNR) $(PNR_LOG) $(BUILD)/logs/$(1).log flow/$(2).tcl > /dev/null 2>&1 || (tail -20 $(BUILD)/logs/$(1).log; exit 1)
+	@grep -E "^(stage|worst|tns|cts|eco|fill)" $(BUILD)/logs/$(1).log
+
+$(2): $(BUILD)/$(1).odb
+endef
+
+$(eval $(call backend_stage,10_cts,cts,$(BUILD)/9_detail_place.odb))
+$(eval $(call backend_stage,11_route,route,$(BUILD)/10_cts.odb))
+$(eval $(call backend_stage,12_eco,eco,$(BUILD)/11_route.odb))
+$(eval $(call backend_stage,13_fill,fill,$(BUILD)/12_eco.odb))
+
+# Final database, netlist, parasitics and constraints
+$(BUILD)/final.inputs: flow/final.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/13_fill.odb FORCE
+	$(hash_inputs)
+
+$(BUILD)/final.def: $(BUILD)/final.inputs
+	@mkdir -p $(BUILD)/logs
+	$(BACKEND_ENV) $(PNR) $(PNR_LOG) $(BUILD)/logs/final.log flow/final.tcl > /dev/null 2>&1 || (tail -20 $(BUILD)/logs/final.log; exit 1)
+	@grep -E "^(stage|worst|tns|final)" $(BUILD)/logs/final.log
+
+final: $(BUILD)/final.def
+
+# GDS
+$(BUILD)/gds.inputs: flow/gds.py $(BUILD)/final.def FORCE
+	$(hash_inputs)
+
+$(BUILD)/final.gds: $(BUILD)/gds.inputs
+	$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/final.def $@ > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
+	@grep -E "^gds" $(BUILD)/logs/gds.log
+
+gds: $(BUILD)/final.gds
+
+# Layout picture
+$(BUILD)/final.png: flow/picture.tcl $(BUILD)/final.def
+	@mkdir -p $(BUILD)/logs
+	DEF=$(BUILD)/final.def PNG=$@ $(CHECKER) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || (tail -20 $(BUILD)/logs/picture.log; exit 1)
+
+picture: $(BUILD)/final.png
+
+# Timing views
+# Each corner's model is written in a session of its own, and the slow one also writes the abstract.
+$(VIEW_DIR)/inputs: flow/views.tcl flow/settings.tcl $(SDC_FILES) $(BUILD)/final.def FORCE
+	$(hash_inputs)
+
+$(VIEW_DIR)/mtf_%.lib: $(VIEW_DIR)/inputs
+	VIEW_CORNER=$* $(BACKEND_ENV) $(PNR) $(PNR_LOG) $(BUILD)/logs/views_$*.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+	@grep -E "^views" $(BUILD)/logs/views_$*.log
+
+$(VIEW_DIR)/mtf.lef: $(VIEW_DIR)/mtf_slow.lib
+
+views: $(VIEW_DIR)/mtf_slow.lib $(VIEW_DIR)/mtf_fast.lib $(VIEW_DIR)/mtf.lef
+
+# Hand-off
+# GDS, abstract, Liberty at each corner, the routed netlist, parasitics at each corner and the
+# constraints as the final timing read them.
+handoff: gds views
+	@ls -l $(BUILD)/final.gds $(VIEW_DIR)/mtf.lef $(VIEW_DIR)/mtf_slow.lib $(VIEW_DIR)/mtf_fast.lib \
+	  $(BUILD)/final.v $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(BUILD)/final.sdc
+
+# Clock report
+# The routed block is judged with its extracted parasitics at both corners. Placement estimates in
+# OpenROAD price long clock wires by set_wire_rc and read 25 to 40 ps late, so the tree stage is not
+# judged here and prints its own figures instead.
+clock-report: $(BUILD)/final.def
+	@mkdir -p $(REPORT_DIR)
+	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_slow.spef CORNER=slow REPORT=$(REPORT_DIR)/clock_slow.tsv $(CHECKER) scripts/clock_report.tcl
+	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_fast.spef CORNER=fast REPORT=$(REPORT_DIR)/clock_fast.tsv $(CHECKER) scripts/clock_report.tcl
+
+# Cell shares
+cell-shares: $(BUILD)/final.def
+	DEF=$(BUILD)/final.def $(CHECKER) scripts/cell_shares.tcl

@@ -1,0 +1,298 @@
+# Clock tree
+
+source flow/common.tcl
+
+# Read the placed design at both corners
+read_corners
+read_db $build_dir/9_detail_place.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+
+# Use SLVT clock buffers
+# At 38,000 registers an LVT tree needs some 380 ps, the whole insertion cap. SLVT buffers take about
+# a tenth off, and a thousand of them do not move the SLVT share.
+set clock_buffers [lmap cell $clock_buffers {string map {_75t_L _75t_SL} $cell}]
+set root_buffer [lindex $clock_buffers 0]
+set band_height 84.0
+
+proc microns {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+proc output_net {cell} {
+  get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+
+proc update_timing {} {
+  estimate_parasitics -placement
+}
+
+# Return the late arrival at the slow corner on a pin of an odb instance
+proc arrival {inst pin} {
+  get_property [get_pins [$inst getName]/$pin] arrival_max_rise
+}
+
+# Return the arrivals at a clock's register clock pins
+proc register_arrivals {clock} {
+  set values {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [info exists ::gate_of([$inst getName])]} {
+      continue
+    }
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  return $values
+}
+
+proc report_sinks {label} {
+  foreach clock {clk mgmt_clk} {
+    set values [register_arrivals $clock]
+    puts [format "cts: %s, %s registers %d, latency %.1f to %.1f ps, mean %.1f" $label $clock [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
+  }
+  if {[info exists ::macro_net]} {
+    set values [macro_arrivals]
+    puts [format "cts: %s, macro clock pins %d, latency %.1f to %.1f ps, mean %.1f" $label [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
+  }
+}
+
+# Take the macro clock pins off
+# The tree builder would give the macros a tree of their own, clocked apart from the registers, so
+# their clock pins are taken off the clock nets here. Once the register tree stands they get a branch
+# of their own on its trunk, timed to lead the registers.
+set macro_clocks {}
+foreach clock {clk mgmt_clk} {
+  set net [[$block findBTerm $clock] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_clocks [list $inst [[$iterm getMTerm] getName] $clock]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# Find the south channel
+# The clock pin enters through the gap after the fourth pair from the west in lane 1's band.
+set channel_x0 {}
+set channel_x1 {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {g_lane\W*1\W+u_lane\W+g_client\W*3\W+u_ram\W+u_macro$} $name]} {
+    set channel_x0 [microns [[$inst getBBox] xMax]]
+  } elseif {[regexp {g_lane\W*1\W+u_lane\W+g_client\W*4\W+u_ram\W+u_macro$} $name]} {
+    set channel_x1 [microns [[$inst getBBox] xMin]]
+  }
+}
+if {$channel_x0 eq "" || $channel_x1 eq ""} {
+  error "cts: no south channel between client macros 3 and 4 of lane 1"
+}
+set channel_x [expr {($channel_x0 + $channel_x1) / 2.0}]
+set core_y0 [microns [$core yMin]]
+
+# Build the trunk
+# The root buffer sits at the foot of the south channel and a repeater at its mouth into the middle
+# band, from which the register tree grows towards the die centre.
+set mouth_y [expr {$core_y0 + $band_height + $band_halo}]
+set net [get_full_name [get_nets -of_objects [get_ports clk]]]
+set trunk_cells {}
+foreach y [list [expr {$core_y0 + 1.0}] $mouth_y] {
+  set cell [insert_buffer -buffer_cell $root_buffer -net $net -location [list $channel_x $y] -buffer_name clk_trunk -net_name clk_trunk]
+  lappend trunk_cells $cell
+  set net [output_net $cell]
+}
+puts "cts: trunk from ($channel_x, $core_y0) to ($channel_x, $mouth_y)"
+
+# Build the trees
+# The builder starts at the clock ports and keeps the trunk, which is held by dont_touch, so the clk
+# tree grows from the mouth of the channel. It balances each clock gate's branch against the ungated
+# registers itself, and mgmt_clk gets a small tree near its pin. Given the mouth's net alone, the
+# builder would take the gates as plain sinks and land their registers a branch late.
+set_dont_touch $trunk_cells
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -max_skew $clock_max_skew
+
+# Mark the clock gates
+# They pass the clock on and are no sinks of their own.
+array set gate_of {}
+foreach gate [get_cells -filter "is_clock_gate"] {
+  set gate_of([[sta::sta_to_db_inst $gate] getName]) $gate
+}
+detailed_placement
+update_timing
+report_sinks "after the tree"
+
+# Pad ahead of a pin
+# Buffers go in ahead of the pin while one brings the mean arrival at the sinks nearer its target.
+# Far from the target the root buffer serves, and near it every size of clock buffer is tried at each
+# of the given places, since their delays differ by a few ps and a far place adds some wire. The pin
+# is a clock port or the clock input of a branch.
+proc insert_pad {pin cell location} {
+  if {[get_property $pin is_port]} {
+    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] -location $location \
+      -buffer_name clk_pad -net_name clk_pad
+  } else {
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location -buffer_name clk_pad -net_name clk_pad
+  }
+}
+
+proc remove_pad {cell} {
+  set inst [sta::sta_to_db_inst $cell]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc pad {pin sinks target locations} {
+  set now [mean [{*}$sinks]]
+  while {1} {
+    set best {}
+    set best_mean $now
+    set cells [expr {$target - $now > 30.0 ? [list $::root_buffer] : $::clock_buffers}]
+    foreach cell $cells {
+      foreach location $locations {
+        set trial [insert_pad $pin $cell $location]
+        update_timing
+        set value [mean [{*}$sinks]]
+        remove_pad $trial
+        if {abs($value - $target) < abs($best_mean - $target)} {
+          set best [list $cell $location]
+          set best_mean $value
+        }
+      }
+    }
+    if {$best eq ""} {
+      update_timing
+      return $now
+    }
+    insert_pad $pin {*}$best
+    set now $best_mean
+  }
+}
+
+# Pad the trunk
+# The port registers must land inside the port window, so buffers go in at the foot of the channel.
+set register_target 340.0
+set foot [list $channel_x [expr {$core_y0 + 1.0}]]
+set register_mean [pad [get_ports clk] {register_arrivals clk} $register_target [list $foot]]
+puts [format "cts: clk registers padded to a mean of %.1f ps" $register_mean]
+
+# Build the macro branch
+# The macros' clock pins get a balanced branch of their own, hung on the trunk at the foot of the
+# channel and padded at its root to land a lead ahead of the registers. The macros' inputs need 50 ps
+# of hold, and the lead gives part of it back on every flop-to-macro path.
+set macro_lead 30.0
+set register_mean [mean [register_arrivals clk]]
+set master [[ord::get_db] findMaster $root_buffer]
+set macro_root [odb::dbInst_create $block $master clk_macro_root]
+set macro_net [odb::dbNet_create $block clk_macro]
+$macro_net setSigType CLOCK
+[$macro_root findITerm Y] connect $macro_net
+foreach entry $macro_clocks {
+  lassign $entry inst pin clock
+  [$inst findITerm $pin] connect $macro_net
+}
+[$macro_root findITerm A] connect [[[sta::sta_to_db_inst [lindex $trunk_cells 0]] findITerm A] getNet]
+$macro_root setLocation [expr {round($channel_x * $dbu)}] [expr {round(($core_y0 + 1.0) * $dbu)}]
+$macro_root setPlacementStatus PLACED
+global_connect
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer -max_skew $clock_max_skew -clk_nets [list clk_macro]
+detailed_placement
+update_timing
+
+proc macro_arrivals {} {
+  lmap entry $::macro_clocks {arrival [lindex $entry 0] [lindex $entry 1]}
+}
+set macro_target [expr {$register_mean - $macro_lead}]
+set macro_mean [pad [get_pins clk_macro_root/A] macro_arrivals $macro_target [list $foot [list $channel_x $mouth_y]]]
+
+# Size the branch root
+# A pad moves the branch by 15 ps or more, and the lead shares the 60 ps of skew with the registers'
+# own spread, so the root buffer's size sets the last few ps.
+set best_master [[$macro_root getMaster] getName]
+set best_error [expr {abs($macro_mean - $macro_target)}]
+foreach cell $clock_buffers {
+  $macro_root swapMaster [[ord::get_db] findMaster $cell]
+  update_timing
+  set error [expr {abs([mean [macro_arrivals]] - $macro_target)}]
+  if {$error < $best_error} {
+    set best_master $cell
+    set best_error $error
+  }
+}
+$macro_root swapMaster [[ord::get_db] findMaster $best_master]
+update_timing
+set macro_mean [mean [macro_arrivals]]
+puts [format "cts: macro clock pins padded to a mean of %.1f ps with a %s root, the registers at %.1f" \
+  $macro_mean $best_master $register_mean]
+
+# Pad the mgmt_clk tree
+# Its registers land in the port window too, so a chain of buffers goes in ahead of its small tree.
+set pin_box [[lindex [[$block findBTerm mgmt_clk] getBPins] 0] getBBox]
+set mgmt_foot [list [microns [$pin_box xMin]] [expr {$core_y0 + 1.0}]]
+set mgmt_mean [pad [get_ports mgmt_clk] {register_arrivals mgmt_clk} $register_target [list $mgmt_foot]]
+puts [format "cts: mgmt_clk registers padded to a mean of %.1f ps" $mgmt_mean]
+detailed_placement
+update_timing
+report_sinks "after padding"
+
+# Keep the hand-placed clock cells
+set_dont_touch [get_cells {clk_macro_root clk_trunk* clk_pad*}]
+
+# Time the built tree
+# Port budgets count from the mean clock arrival at the registers, so the constraints are read again
+# now that the tree stands.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+update_timing
+file mkdir $build_dir/reports
+report_clock_skew > $build_dir/reports/10_cts.skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup and hold
+# Setup is repaired at the slow corner and hold at the fast one, with the hold buffer HB1xp67 free.
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Report the result
+# With both corners loaded, setup slack is the slow corner's and hold slack the fast one's.
+update_timing
+report_sinks "after repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+set report $build_dir/reports/10_cts.timing
+report_worst_slack -max > $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_design_area >> $report
+report_checks -path_delay max -group_path_count 3 >> $report
+report_checks -path_delay min -group_path_count 3 >> $report
+
+save_stage 10_cts

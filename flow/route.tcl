@@ -1,0 +1,51 @@
+# Routing
+
+source flow/common.tcl
+load_stage 10_cts propagated
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set_thread_count $threads
+
+# Reserve room on the lower layers
+# M2 and M3 carry the cells' pin access and most short nets, so their capacity is cut hardest. The
+# stage set-up keeps signals on M2 to M7 and clocks on M4 to M7, below the chip grid's M8 and M9.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
+
+# Route globally
+file mkdir $build_dir/reports
+global_route -congestion_report_file $build_dir/reports/11_route.congestion -guide_file $build_dir/11_route.guide
+
+# Repair timing on the global routes
+# The repair runs inside an incremental session, so only the nets of changed cells are routed again.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# Check antennas
+# The technology LEF of ASAP7 gives no antenna rules, so the check finds nothing today. It stays so
+# that a rule added to the kit is repaired by bridges before detailed routing.
+if {[check_antennas] > 0} {
+  repair_antennas -jumper_only
+}
+
+# Route in detail
+detailed_route -output_drc $build_dir/reports/11_route.drc -verbose 1
+check_antennas -report_file $build_dir/reports/11_route.antenna
+
+# Report the result
+estimate_parasitics -global_routing
+set report $build_dir/reports/11_route.timing
+report_worst_slack -max > $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_design_area >> $report
+
+save_stage 11_route
