@@ -131,8 +131,9 @@ testbench.
      - For each direction the busier of ingress and egress carries a beat
        every cycle. A second run with short frames and recirculation shows
        two heads in a cycle.
-     - workload run printing ``FIGURE beats_per_kcycle``; stress run with a
-       head rate above one a cycle
+     - workload run printing ``FIGURE beats_per_kcycle``; stress run that
+       compares the latency of aligned access and mesh heads with each sent
+       alone, which one lane fails
    * - 15
      - Results left the fixed-latency lanes whether or not a payload path
        could take them, and the unit table was over the cell estimate.
