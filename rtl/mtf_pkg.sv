@@ -7,7 +7,7 @@ package mtf_pkg;
   localparam int BUFFER_ADDR_BITS = 7;
   localparam int TEMPLATE_BYTES = 96;
   localparam int MAX_FRAME_BYTES = 2048;
-  localparam int RESULT_QUEUE_DEPTH = 4;
+  localparam int RESULT_QUEUE_DEPTH = 6;
 
   // reason codes
   localparam logic [4:0] REASON_NONE = 5'd0;

@@ -427,6 +427,8 @@ module mtf_realign
   logic        fetch_from_b;
   logic        fetch_from_offer;
   logic        fetch_load;
+  logic        fetch_ready;
+  logic        fetch_direct;
   logic        fetch_source;
   logic [7:0]  fetch_start;
   logic [6:0]  fetch_first;
@@ -489,9 +491,13 @@ module mtf_realign
 
   assign issue = current_valid && !current_abort && in_flight < 3'(FIFO_DEPTH) && current_pointer != current_written;
   assign current_finish = current_valid && (current_abort || (issue && current_index == current_last));
-  assign current_load = (!current_valid || current_finish) && pending_valid;
+  // A job fetched while both read registers are free goes straight to the current register, to
+  // save the cycle through pending that would otherwise stall back-to-back one-beat frames.
+  assign fetch_ready = !fetch_old && (fetch_from_a || fetch_from_b || fetch_from_offer);
+  assign fetch_direct = fetch_ready && !pending_valid && (!current_valid || current_finish);
+  assign current_load = (!current_valid || current_finish) && (pending_valid || fetch_ready);
   assign pending_free = !pending_valid || current_load;
-  assign fetch_load = pending_free && !fetch_old && (fetch_from_a || fetch_from_b || fetch_from_offer);
+  assign fetch_load = pending_free && fetch_ready && !fetch_direct;
 
   assign read_enable = issue;
   assign read_source = current_source;
@@ -515,7 +521,7 @@ module mtf_realign
       end else if (current_load) begin
         pending_valid <= 1'b0;
       end
-      if (fetch_load || fetch_old) begin
+      if (fetch_load || fetch_direct || fetch_old) begin
         fetch_id <= fetch_id + 3'd1;
       end
       in_flight <= in_flight + 3'(issue) - 3'(fifo_pop);
@@ -524,7 +530,15 @@ module mtf_realign
 
   // hold the read position
   always_ff @(posedge clk) begin
-    if (current_load) begin
+    if (fetch_direct) begin
+      current_pointer <= fetch_start + {1'b0, fetch_first};
+      current_index <= fetch_first;
+      current_last <= fetch_last;
+      current_source <= fetch_source;
+      current_id <= fetch_id;
+      current_frame <= fetch_frame;
+      current_shift <= fetch_shift;
+    end else if (current_load) begin
       current_pointer <= pending_pointer;
       current_index <= pending_index;
       current_last <= pending_last;
@@ -666,6 +680,7 @@ module mtf_realign
   logic               low_zero;
   logic               low_ready;
   logic               payload_ready;
+  logic               low_bypass;
   logic               can_emit;
   logic               emit;
   logic               emit_pops;
@@ -702,7 +717,10 @@ module mtf_realign
     hi_virtual = merge_hi > {1'b0, a_job.data_last} || (known && merge_hi > {1'b0, known_last});
     low_zero = known && merge_hi > {1'b0, known_last} + 8'd1;
     low_ready = {1'b0, merge_next} >= merge_hi || low_zero;
-    payload_ready = hi_virtual ? low_ready : head_hi;
+    // Take the last low beat from the FIFO head as it is popped, so that a one-beat frame is sent
+    // in that cycle and not the next.
+    low_bypass = head_pre && {1'b0, merge_next} + 8'd1 == merge_hi && !a_job.open && length_left <= 13'sd32;
+    payload_ready = hi_virtual ? (low_ready || low_bypass) : head_hi;
     can_emit = a_valid && !merge_sent && queue_space && !(merge_first && a_job.wait_start && start_block);
     if (merge_first && template_only && !head_mine && !hi_virtual) begin
       can_emit = 1'b0;
@@ -762,7 +780,7 @@ module mtf_realign
 
   always_comb begin
     hi_bytes = hi_virtual ? 256'd0 : head.data;
-    low_bytes = low_zero ? 256'd0 : previous;
+    low_bytes = low_zero ? 256'd0 : (low_ready ? previous : head.data);
     payload = byte_select(a_job.low_mask, low_bytes, hi_bytes);
     header_beat = a_header[256*merge_beat +: 256];
     merged = byte_select(header_mask, header_beat, payload);

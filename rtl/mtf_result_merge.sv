@@ -216,7 +216,8 @@ module mtf_result_merge
 
   // return credits to the arbiter
   // Pops pass straight through so that the arbiter's registered count frees the entry for the next
-  // cycle's grant. Four entries then carry a result every two cycles in each direction.
+  // cycle's grant. Six entries carry a result every two cycles in each direction, with slack for
+  // the payload path taking a result a cycle or two after it arrives.
   assign a2m_credit_return = a2m_result_pop;
   assign m2a_credit_return = m2a_result_pop;
 
