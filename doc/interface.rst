@@ -414,31 +414,31 @@ Every other register lives in the ``clk`` domain, and an access to it
 crosses to the core and back. A core access waits while the core is in
 reset or clearing, and is carried out when ``STATUS.core_ready`` is 1.
 
-=========  ======================  ====  ========  ==============================
-Address    Name                    Type  Reset     Content
-=========  ======================  ====  ========  ==============================
-0x0000     ``ID``                  RO    0x4D544601
-0x0004     ``STATUS``              RO    0         bit 0 ``core_ready``
-0x0010     ``TABLE_DATA0``         RW    0         bits 31:0 of an entry
-...        ...                                     ...
-0x002C     ``TABLE_DATA7``         RW    0         bits 255:224 of an entry
-0x0030     ``TABLE_CMD``           RW    0         15:0 index, 18:16 table,
+=======  ======================  ====  ==========  ==============================
+Address  Name                    Type  Reset       Content
+=======  ======================  ====  ==========  ==============================
+0x0000   ``ID``                  RO    0x4D544601
+0x0004   ``STATUS``              RO    0           bit 0 ``core_ready``
+0x0010   ``TABLE_DATA0``         RW    0           bits 31:0 of an entry
+...      ...                                       ...
+0x002C   ``TABLE_DATA7``         RW    0           bits 255:224 of an entry
+0x0030   ``TABLE_CMD``           RW    0           15:0 index, 18:16 table,
                                                    31 write (1) or read (0)
-0x0040     ``LOCAL_MAC_HI``        RW    0         15:0 MAC bytes 0 and 1
-0x0044     ``LOCAL_MAC_LO``        RW    0         31:0 MAC bytes 2 to 5
-0x0048     ``ANCHOR_IPV4``         RW    0         local anchor address
-0x004C     ``FOREIGN_IPV4``        RW    0         local foreign address
-0x0050     ``AP_IPV4``             RW    0         local AP address
-0x0054     ``UDP_TTL``             RW    0x0040147F  15:0 port (5247), 23:16 TTL
-0x0058     ``RECIRC_THRESHOLD``    RW    64        6:0 beats
-0x0060     ``ANCHOR_IPV6``         RW    0         four words, bits 127:96 first
-0x0070     ``FOREIGN_IPV6``        RW    0         four words
-0x0080     ``AP_IPV6``             RW    0         four words
-0x0100     ``HOST_FRAMES``         RO    0         frames sent with the host mark
-0x0104     ``ACC_LENGTH_ERRORS``   RO    0         access frames marked bad
-0x0108     ``MESH_LENGTH_ERRORS``  RO    0         mesh frames marked bad
-0x010C     ``FRAGMENTS``           RO    0         fragment pieces sent
-=========  ======================  ====  ========  ==============================
+0x0040   ``LOCAL_MAC_HI``        RW    0           15:0 MAC bytes 0 and 1
+0x0044   ``LOCAL_MAC_LO``        RW    0           31:0 MAC bytes 2 to 5
+0x0048   ``ANCHOR_IPV4``         RW    0           local anchor address
+0x004C   ``FOREIGN_IPV4``        RW    0           local foreign address
+0x0050   ``AP_IPV4``             RW    0           local AP address
+0x0054   ``UDP_TTL``             RW    0x0040147F  15:0 port (5247), 23:16 TTL
+0x0058   ``RECIRC_THRESHOLD``    RW    64          6:0 beats
+0x0060   ``ANCHOR_IPV6``         RW    0           four words, bits 127:96 first
+0x0070   ``FOREIGN_IPV6``        RW    0           four words
+0x0080   ``AP_IPV6``             RW    0           four words
+0x0100   ``HOST_FRAMES``         RO    0           frames sent with the host mark
+0x0104   ``ACC_LENGTH_ERRORS``   RO    0           access frames marked bad
+0x0108   ``MESH_LENGTH_ERRORS``  RO    0           mesh frames marked bad
+0x010C   ``FRAGMENTS``           RO    0           fragment pieces sent
+=======  ======================  ====  ==========  ==============================
 
 Bits that the table does not list read 0. The read-only counters are 32
 bits and wrap around. ``RECIRC_THRESHOLD``

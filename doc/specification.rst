@@ -94,20 +94,20 @@ ways' selects put a buffer tree ahead of the compare.
 Memories
 --------
 
-==========================  ====================  ========  ======  =================================
-Memory                      Macro                 Per lane  Shared  Organization
-==========================  ====================  ========  ======  =================================
-client table                ``fakeram_256x128``   8                 way w in macros 2w and 2w+1, set
-                                                                    bit 8 picks the macro
-peer table                  ``fakeram_256x128``   2                 256 entries, bits 127:0 and
-                                                                    255:128
-AP tunnel table             ``fakeram_256x128``   4                 512 entries, two deep by two wide
-payload buffer, access      ``fakeregfile_128x64``          4       128 beats of 256 bits
-payload buffer, mesh        ``fakeregfile_128x64``          4       128 beats of 256 bits
-recirculation buffer        ``fakeregfile_128x64``          4       128 beats of 256 bits
-per-peer counters           ``fakeregfile_128x64``          4       transmit and receive, 256 words
-                                                                    of 64 bits each
-==========================  ====================  ========  ======  =================================
+======================  ======================  ========  ======  =================================
+Memory                  Macro                   Per lane  Shared  Organization
+======================  ======================  ========  ======  =================================
+client table            ``fakeram_256x128``     8                 way w in macros 2w and 2w+1, set
+                                                                  bit 8 picks the macro
+peer table              ``fakeram_256x128``     2                 256 entries, bits 127:0 and
+                                                                  255:128
+AP tunnel table         ``fakeram_256x128``     4                 512 entries, two deep by two wide
+payload buffer, access  ``fakeregfile_128x64``            4       128 beats of 256 bits
+payload buffer, mesh    ``fakeregfile_128x64``            4       128 beats of 256 bits
+recirculation buffer    ``fakeregfile_128x64``            4       128 beats of 256 bits
+per-peer counters       ``fakeregfile_128x64``            4       transmit and receive, 256 words
+                                                                  of 64 bits each
+======================  ======================  ========  ======  =================================
 
 That is 28 + 16 = 44 macros with two lanes. Each buffer keeps a last bit and
 a byte count for every beat in flops beside the macros, so that a payload
@@ -184,13 +184,13 @@ macros block M1 to M4. Each 256-bit hop is registered at no more than about
 Port budgets
 ^^^^^^^^^^^^
 
-===============  ====  ===================  ===================================
-Ports            Edge  External delay       Reason
-===============  ====  ===================  ===================================
-``acc_*``        west  240 ps in and out    the switch fabric abuts this edge
-``mesh_*``       east  340 ps in and out    the uplink MACs sit across a channel
-``reg_*``        south 1.8 ns of 4 ns       the register port, on ``mgmt_clk``
-===============  ====  ===================  ===================================
+==========  =====  =================  ====================================
+Ports       Edge   External delay     Reason
+==========  =====  =================  ====================================
+``acc_*``   west   240 ps in and out  the switch fabric abuts this edge
+``mesh_*``  east   340 ps in and out  the uplink MACs sit across a channel
+``reg_*``   south  1.8 ns of 4 ns     the register port, on ``mgmt_clk``
+==========  =====  =================  ====================================
 
 Every port is registered next to its pin, and the budgets count from the
 mean clock arrival at the registers.
