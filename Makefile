@@ -83,11 +83,11 @@ include flow/backend.mk
 include tools/simulation.mk tools/eqcheck.mk
 
 # Continuous integration
-# The test command of the README: the sign-off checks that need only the sources, the flow at full
+# The test command of the README: the sign-off checks that need only the sources (with mutants), the flow at full
 # size as far as it closes (placement), the floorplan and scan check, the early sign-off on the
 # placed layout, equivalence, the scan shift and the four-state reset check.
 ci:
-	signoff run signoff/mtf.toml --only lock,design,bench --out build/signoff-ci
+	signoff run signoff/mtf.toml --only lock,design,bench,mutants --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) check
 	signoff run signoff/mtf.toml --early $(BUILD)/9_detail_place.def --out build/signoff-early
