@@ -3,7 +3,7 @@
 THREADS ?= 8
 
 # Synthesis: gatesyn runs tools/synth.tcl, with the output folder, the SDC and the RTL files as words.
-# The SDC sources the sign-off helper, which gatesyn reads only from a folder it is told of.
+# The SDC sources sign-off's SDC procedures, which gatesyn reads only from a folder it is told of.
 SYNTH = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 SYNTH_ENV = THREADS=$(THREADS)
 
