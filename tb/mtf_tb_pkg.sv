@@ -97,7 +97,7 @@ package mtf_tb_pkg;
     endfunction
   endclass
 
-  // byte helpers
+  // byte functions
   function automatic void put8(ref bytes_t frame, input logic [7:0] value);
     /*verilator no_inline_task*/
     frame.push_back(value);
