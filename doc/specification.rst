@@ -159,7 +159,9 @@ The macros take 43,820 um2: 28 of 16.72 by 84 um and 16 of 8.36 by 33.6 um.
 The outline is landscape at 1.3:1, and is fixed at RTL freeze from a
 starting utilization of 62% (cells and macros over the core). With the
 plan's 13,000 um2 of cells the core is near 346 by 266 um. The first
-synthesis replaces the cell figure, and runs/ records it.
+synthesis replaced the cell figure: 18,972 um2 of cells and 43,820 um2 of
+macros at 62% give a core of 101,280 um2, which at 1.3:1 is 362.8 by 279.2
+um. Two 84 um bands with their halos leave a middle band of about 104 um.
 
 Lane 0's 14 macros form a band along the north edge and lane 1's along the
 south edge, unrotated, in mirrored pairs whose pin edges face a shared
