@@ -65,8 +65,10 @@ set_clock_latency 0 [all_clocks]
 # Gate clocks
 # Register enables of eight bits or more become the kit's ICG, which replaces a hold multiplexer on
 # every bit. A register with a synchronous reset keeps the reset in its gate's enable, so the gate is
-# open while the reset is asserted.
-set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8
+# open while the reset is asserted. The egress ports' skid registers keep their multiplexers, because
+# their enables come from the ports' tready inputs late in the cycle, and a gate's clock arrives a
+# branch ahead of the registers with 90 ps of setup.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -except {u_egress.u_access_port u_egress.u_mesh_port}
 
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
