@@ -321,39 +321,39 @@ module mtf_realign
   );
 
   // load slot B from the offer
+  // The gate opens only for a load or a reset, and the slot's contents are not read during a reset,
+  // so the registers take no enable of their own. An inner enable became a second rank of clock gates
+  // below this one, which moved this gate's clock 250 ps ahead of the registers.
   always_ff @(posedge b_clock) begin
-    if (b_load) begin
-      b_raw <= offer_raw;
-      b_header <= job_header;
-    end
+    b_raw <= offer_raw;
+    b_header <= job_header;
   end
 
   // load slot A from slot B
+  // As slot B, with no enable of its own.
   always_ff @(posedge a_clock) begin
-    if (a_load) begin
-      a_job.source <= b_job.source;
-      a_job.start <= b_job.start;
-      a_job.end_frame <= b_job.end_frame;
-      a_job.open <= b_job.open;
-      a_job.check <= b_job.check;
-      a_job.mark_excess <= b_job.mark_excess;
-      a_job.shift <= b_job.shift;
-      a_job.low_mask <= b_job.low_mask;
-      a_job.first_beat <= b_job.first_beat;
-      a_job.last_beat <= b_job.last_beat;
-      a_job.data_last <= b_job.data_last;
-      a_job.status_beat <= b_job.status_beat;
-      a_job.status_bytes <= b_job.status_bytes;
-      a_job.length <= b_job.length;
-      a_job.user <= b_job.user;
-      a_job.dest <= b_job.dest;
-      a_job.wait_start <= b_job.wait_start;
-      a_job.id <= b_job.id;
-      a_job.frame <= b_job.frame;
-      a_job.tag <= b_job.tag;
-      a_job.extra <= b_job.extra;
-      a_header <= b_header;
-    end
+    a_job.source <= b_job.source;
+    a_job.start <= b_job.start;
+    a_job.end_frame <= b_job.end_frame;
+    a_job.open <= b_job.open;
+    a_job.check <= b_job.check;
+    a_job.mark_excess <= b_job.mark_excess;
+    a_job.shift <= b_job.shift;
+    a_job.low_mask <= b_job.low_mask;
+    a_job.first_beat <= b_job.first_beat;
+    a_job.last_beat <= b_job.last_beat;
+    a_job.data_last <= b_job.data_last;
+    a_job.status_beat <= b_job.status_beat;
+    a_job.status_bytes <= b_job.status_bytes;
+    a_job.length <= b_job.length;
+    a_job.user <= b_job.user;
+    a_job.dest <= b_job.dest;
+    a_job.wait_start <= b_job.wait_start;
+    a_job.id <= b_job.id;
+    a_job.frame <= b_job.frame;
+    a_job.tag <= b_job.tag;
+    a_job.extra <= b_job.extra;
+    a_header <= b_header;
   end
 
   // track slot occupancy, job numbers and frame starts
