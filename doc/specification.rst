@@ -235,4 +235,18 @@ of each rail. In the chip the block's share of the drop adds to the chip
 grid's own, so the budget for the block alone is its part of the chip's
 limit.
 
+The chip feeds the block from its bump array through the M9 straps, which
+run upright on a 43.2 um pitch, with the M8 straps across them. The drop is
+judged with one VDD bump and one VSS bump in every 86.4 um square, VSS
+offset by half a square in both directions, each modelled as a feed point
+where its M9 strap crosses an M8 strap of the same net.
+
+================  =============================  ============================
+Rail              x of the feed points (um)       y of the feed points (um)
+================  =============================  ============================
+VDD               9.76, 96.16, 182.56, 268.96,   9.76, 96.16, 182.56, 268.96
+                  355.36
+VSS               49.36, 135.76, 222.16, 308.56  49.36, 135.76, 222.16
+================  =============================  ============================
+
 Cells are LVT first, with SLVT on at most 35% of instances.

@@ -32,9 +32,17 @@ proc load_stage {name {clocks ideal}} {
   read_db $::build_dir/$name.odb
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
+  apply_settings
+}
+
+# Apply the cell, layer and padding settings of every stage
+proc apply_settings {} {
   set_dont_use $::dont_use_cells
-  unset_dont_use $::hold_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  foreach {layers adjustment} $::route_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  set_placement_padding -global -left $::place_padding -right $::place_padding
 }
 
 proc save_stage {name} {

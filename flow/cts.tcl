@@ -7,9 +7,7 @@ read_corners
 read_db $build_dir/9_detail_place.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+apply_settings
 set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
@@ -69,6 +67,112 @@ proc report_sinks {label} {
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
   }
 }
+
+# Split the large clock gates
+# A gate drives its registers through a subtree of its own, and under a thousand registers that
+# subtree is so deep that the gate's clock arrives 250 ps ahead of theirs, which leaves its enable
+# too little of the cycle. Each gate over the limit is cloned, with the same clock, enable and test
+# enable, and every copy takes one compact group of the registers, so each subtree stays shallow.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]
+}
+
+# Collect the clock pins under a net, taking out the buffers that placement put in
+proc gate_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+      set output [[$inst findITerm Y] getNet]
+      set below [gate_sinks $output]
+      foreach sink $below {
+        $sink disconnect
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      lappend sinks {*}$below
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set gate_limit 32
+set gates_split 0
+set gate_clones 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set sinks [gate_sinks $output]
+  foreach iterm $sinks {
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect $output
+    }
+  }
+  if {[llength $sinks] <= $gate_limit} {
+    continue
+  }
+  set groups [split_sinks $sinks $gate_limit]
+  set copy 0
+  foreach group $groups {
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    if {$copy == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$copy"]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_split$copy"]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_clones
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr copy
+  }
+  incr gates_split
+}
+global_connect
+detailed_placement
+puts "cts: $gates_split clock gates over $gate_limit registers split, $gate_clones copies added"
 
 # Take the macro clock pins off
 # The tree builder would give the macros a tree of their own, clocked apart from the registers, so
@@ -260,6 +364,105 @@ report_sinks "after padding"
 # Keep the hand-placed clock cells
 set_dont_touch [get_cells {clk_macro_root clk_trunk* clk_pad*}]
 
+# Reorder the scan chains by clock leaf
+# Neighbours in a chain on different leaf buffers see the tree's skew on their shift path, and hold
+# repair put a delay cell on most SI pins after the first tree. Within each run of one clock between
+# lockup latches, the flops are ordered by leaf net, in the order in which the leaves first appear
+# along the run, so most shifts stay on one leaf. Each run keeps its first and last flop.
+proc scan_successor {net {inverted 0}} {
+  if {!$inverted} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SI" && [string match SDFH* $master]} {
+        return [list flop $inst]
+      }
+      if {$pin eq "D" && [string match DLL* $master] && [string match scan_lockup* [$inst getName]]} {
+        return [list latch $inst]
+      }
+    }
+  }
+
+  # follow buffers and inverter pairs that repair put in
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^(BUF|INV|HB)} $master kind]} {
+      continue
+    }
+    set found [scan_successor [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+    if {[llength $found]} {
+      return $found
+    }
+  }
+  return {}
+}
+
+proc shared_leaves {runs} {
+  set shared 0
+  foreach run $runs {
+    foreach previous [lrange $run 0 end-1] next [lrange $run 1 end] {
+      if {[[$previous findITerm CLK] getNet] eq [[$next findITerm CLK] getNet]} {
+        incr shared
+      }
+    }
+  }
+  return $shared
+}
+
+set runs {}
+foreach port [$block getBTerms] {
+  if {![string match {scan_in*} [$port getName]]} {
+    continue
+  }
+  set run {}
+  set next [scan_successor [$port getNet]]
+  while {[llength $next]} {
+    lassign $next kind inst
+    if {$kind eq "latch"} {
+      lappend runs $run
+      set run {}
+      set next [scan_successor [[$inst findITerm Q] getNet]]
+    } else {
+      lappend run $inst
+      set next [scan_successor [[$inst findITerm QN] getNet]]
+    }
+  }
+  lappend runs $run
+}
+set shared_before [shared_leaves $runs]
+
+set reordered_runs {}
+foreach run $runs {
+  if {[llength $run] < 4} {
+    lappend reordered_runs $run
+    continue
+  }
+  set middle [lrange $run 1 end-1]
+  array unset leaf_rank
+  set keyed {}
+  set index 0
+  foreach inst $middle {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {![info exists leaf_rank($leaf)]} {
+      set leaf_rank($leaf) [array size leaf_rank]
+    }
+    lappend keyed [list $leaf_rank($leaf) $index $inst]
+    incr index
+  }
+  set order [concat [list [lindex $run 0]] [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}] [list [lindex $run end]]]
+  foreach previous [lrange $order 0 end-1] inst [lrange $order 1 end] {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect [[$previous findITerm QN] getNet]
+  }
+  lappend reordered_runs $order
+}
+set flop_count [tcl::mathop::+ {*}[lmap run $reordered_runs {llength $run}]]
+puts [format "cts: scan shifts within one leaf %d before and %d after reordering, of %d flops in %d runs" \
+  $shared_before [shared_leaves $reordered_runs] $flop_count [llength $reordered_runs]]
+
 # Time the built tree
 # Port budgets count from the mean clock arrival at the registers, so the constraints are read again
 # now that the tree stands.
@@ -274,7 +477,9 @@ report_worst_slack -min
 # Repair setup and hold
 # Setup is repaired at the slow corner and hold at the fast one, with the hold buffer HB1xp67 free.
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 

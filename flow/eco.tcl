@@ -23,7 +23,9 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   # Repair on the routed design
   global_route -start_incremental
   repair_timing -setup -skip_pin_swap
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
   detailed_placement
   check_placement
 

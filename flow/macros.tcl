@@ -77,11 +77,13 @@ foreach {lane y gap west_orient east_orient} [list \
 # Place the middle band
 # The access-to-mesh payload buffer sits at a fifth of the width, the recirculation buffer and the
 # counters at the centre and the mesh-to-access payload buffer at four fifths, each as mirrored pairs
-# facing a channel and centred on the band.
+# facing a channel. The pairs stand against the south and north edges of the band in turn, so the
+# datapath between them keeps M2 to M4 over the band's full height. Centred on the band, they had
+# split it in two and global routing overflowed over them.
 set middle_y0 [expr {$core_y0 + $ram_height + $band_halo}]
-set middle_y1 [expr {$core_y1 - $ram_height - $band_halo}]
-set regfile_y [expr {($middle_y0 + $middle_y1 - $regfile_height) / 2.0}]
+set middle_y1 [expr {$core_y1 - $ram_height - $band_halo - $track_step}]
 set regfile_pair [expr {2 * $regfile_width + $regfile_channel}]
+set pair_index 0
 foreach {centre names} [list \
     0.2 [list $macro(a2m,0) $macro(a2m,1) $macro(a2m,2) $macro(a2m,3)] \
     0.5 [list $macro(recirc,0) $macro(recirc,1) $macro(recirc,2) $macro(recirc,3) \
@@ -91,8 +93,10 @@ foreach {centre names} [list \
   set group_width [expr {$pairs * $regfile_pair + ($pairs - 1) * $band_halo}]
   set x [expr {$core_x0 + $centre * $core_width - $group_width / 2.0}]
   foreach {west east} $names {
-    place_pair $west $east $x $regfile_y $regfile_width $regfile_channel MY R0
+    set y [expr {$pair_index % 2 ? $middle_y1 - $regfile_height : $middle_y0}]
+    place_pair $west $east $x $y $regfile_width $regfile_channel MY R0
     set x [expr {$x + $regfile_pair + $band_halo}]
+    incr pair_index
   }
 }
 

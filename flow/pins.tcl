@@ -74,6 +74,10 @@ set_io_pin_constraint -pin_names [port_names {clk mgmt_clk rst_n mgmt_rst_n reg_
 set_io_pin_constraint -pin_names [port_names {test_mode scan_en scan_in* scan_out*}] \
   -region bottom:[expr {$channel_centre - 3 * $span}]-[expr {$channel_centre + 3 * $span}]
 
+# Put clk at the channel centre
+# The clock tree's trunk starts at the foot of the south channel, so its pin sits right below it.
+place_pin -pin_name clk -layer M5 -location [list $channel_centre 0.0] -force_to_die_boundary
+
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2
 
 save_stage 3_pins

@@ -5,13 +5,6 @@ load_stage 10_cts propagated
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set_thread_count $threads
 
-# Reserve room on the lower layers
-# M2 and M3 carry the cells' pin access and most short nets, so their capacity is cut hardest. The
-# stage set-up keeps signals on M2 to M7 and clocks on M4 to M7, below the chip grid's M8 and M9.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.15
-
 # Route globally
 file mkdir $build_dir/reports
 global_route -congestion_report_file $build_dir/reports/11_route.congestion -guide_file $build_dir/11_route.guide
@@ -23,7 +16,9 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -53,6 +53,7 @@ set tap_distance 25
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set south_pin_span 60.0
+set port_buffer BUFx4_ASAP7_75t_L
 
 # Routing
 set signal_layers M2-M7
@@ -70,7 +71,10 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 24
 
 # Placement
+# Every cell keeps one site free on each side. Without it the queues and realigners packed the middle
+# band to 70% and global routing overflowed there.
 set place_density 0.70
+set place_padding 1
 
 # Clock tree
 # The tree is routed on M5 and up, whose resistance is well under the platform's estimate for clocks.
@@ -80,4 +84,6 @@ set clock_max_skew 50
 set hold_margin 10
 
 # Global routing
-set route_adjustment 0.3
+# M2 and M3 carry the cells' pin access and most short nets, so their capacity is cut hardest. The
+# placer reads the same figures when it looks at routes.
+set route_layer_adjustments {M2 0.50 M3 0.35 M4-M7 0.15}

@@ -7,6 +7,13 @@ synth = "build/mtf/synth/mtf.v"
 def = "build/mtf/9_detail_place.def"
 gds = "build/mtf/final.gds"
 
+# Supply feed points
+# One bump of each rail in every 86.4 um square of the chip's bump array, on the block's M9 straps
+# where an M8 strap of the same net crosses them.
+[power]
+sources.VDD = [["M9", 9.76, 9.76], ["M9", 9.76, 96.16], ["M9", 9.76, 182.56], ["M9", 9.76, 268.96], ["M9", 96.16, 9.76], ["M9", 96.16, 96.16], ["M9", 96.16, 182.56], ["M9", 96.16, 268.96], ["M9", 182.56, 9.76], ["M9", 182.56, 96.16], ["M9", 182.56, 182.56], ["M9", 182.56, 268.96], ["M9", 268.96, 9.76], ["M9", 268.96, 96.16], ["M9", 268.96, 182.56], ["M9", 268.96, 268.96], ["M9", 355.36, 9.76], ["M9", 355.36, 96.16], ["M9", 355.36, 182.56], ["M9", 355.36, 268.96]]
+sources.VSS = [["M9", 49.36, 49.36], ["M9", 49.36, 135.76], ["M9", 49.36, 222.16], ["M9", 135.76, 49.36], ["M9", 135.76, 135.76], ["M9", 135.76, 222.16], ["M9", 222.16, 49.36], ["M9", 222.16, 135.76], ["M9", 222.16, 222.16], ["M9", 308.56, 49.36], ["M9", 308.56, 135.76], ["M9", 308.56, 222.16]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mtf_func.sdc"]
