@@ -90,6 +90,7 @@
         end
       end
       "fill": send_native("b0", 256);
+      "ap_lanes": send_uplink("ua", 259, random.range(14, 200));
       "one_in_ten": begin
         if (random.chance(10)) begin
           bytes_t frame;
@@ -146,6 +147,7 @@
         end
       end
       "fill": send_mesh("b2", 1, 0, 256 - 54, 0, 2, 1);
+      "ap_lanes": send_mesh("ua", 1, 0, random.range(18, 24), 1, 4);
       "one_in_ten": send_mesh("b1", 2, 1, random.range(128, 512));
       "idle_mesh": begin
       end
@@ -571,6 +573,15 @@
     acc_source.send(frame, access_tuser(frame.size(), 12'd20));
     drain();
 
+    // A frame that ends in its second piece leaves its third piece as zeros, marked bad. A split
+    // frame follows it at once, so that the zeros cannot come from the next frame's beats.
+    $display("BENCH fragment: a split frame that ends early");
+    packet = inner_ipv4(random, 1400);
+    frame = ethernet(clients["fd"].mac, clients["fs"].mac, 0, 0, 16'h0800, packet);
+    acc_source.send(slice(frame, 0, 600), access_tuser(frame.size(), 12'd20));
+    send_fragment_native("fd", "fs", 1000);
+    drain();
+
     // reassemble every split packet from what reached acc_out
     foreach (captured_acc[i]) begin
       bytes_t delivered;
@@ -792,6 +803,38 @@
       peer.valid = 0;
       table_write_in_flight(TABLE_PEER, 2, peer_entry(peer), "peer removal");
     end
+
+    // AP table reads between lookups of a neighbouring AP entry
+    $display("BENCH tables: AP table reads while short AP frames run both ways");
+
+    // define two APs above 255 and a client behind one of them
+    // Peer 2 was removed above, so the uplinks go to peer 131.
+    aps[259] = endpoint(128'h0A03_0103, 0, 1, 0, 0, 12'd33, 6'd20, 48'h02_00_00_AA_01_03);
+    aps[259].rid = 5'd4;
+    aps[259].wbid = 5'd1;
+    aps[260] = endpoint(128'h0A03_0104, 0, 1, 0, 0, 12'd34, 6'd22, 48'h02_00_00_AA_01_04);
+    aps[260].rid = 5'd6;
+    aps[260].wbid = 5'd2;
+    install_ap(259);
+    install_ap(260);
+    define_client("ua", 12'd52, 48'h02_7B_00_00_30_01, KIND_FOREIGN, 131, 259);
+    install_client("ua");
+
+    // Send uplinks longer than the downlinks, so that a downlink head often meets an uplink head
+    // granted ahead of it and takes the second lane. The reads of entry 260 then fall between
+    // lookups of entry 259 in both lanes.
+    start_traffic("ap_lanes", 3);
+    cycles(100);
+    for (int i = 0; i < 96; i++) begin
+      reg_write(REG_TABLE_CMD, table_command(0, TABLE_AP, 260));
+      if (i % 32 == 31) begin
+        for (int w = 0; w < 8; w++) begin
+          reg_check(REG_TABLE_DATA0 + 16'(4 * w), $sformatf("(AP entry 260 word %0d, read %0d)", w, i));
+        end
+      end
+    end
+    stop_traffic();
+    drain();
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -1038,13 +1081,97 @@
       mesh_source.send(frame, 0);
     end
     drain();
+
+    // Send frames that run one or more beats past their stated length one at a time, so that each
+    // is judged while no other frame follows it.
+    $display("BENCH errors: frames longer than stated, each alone");
     acc_sink.ready_percent = 100;
     mesh_sink.ready_percent = 100;
+    for (int extra = 20; extra <= 100; extra += 40) begin
+      frame = client_frame(random, clients["ea"].mac, random_mac(), 150);
+      append(frame, random_bytes(random, extra));
+      send_access(frame, "ea", 0, 150);
+      drain();
+      frame = mesh_frame(1, 1, client_frame(random, random_mac(), clients["ea"].mac, 60, 1, 12'd70));
+      append(frame, random_bytes(random, extra));
+      mesh_source.send(frame, 0);
+      drain();
+      frame = mesh_frame(2, 0, client_frame(random, clients["ef"].mac, random_mac(), 100, 1, 12'd71));
+      append(frame, random_bytes(random, extra));
+      mesh_source.send(frame, 0);
+      drain();
+    end
     check_counters('{1, 2, 3, 7, 200});
   endtask
 
   //--------------------------------------------------------------------------------------------
   // back-pressure: long stalls, the recirculation threshold, host frames among forwarded ones
+
+  // Stall acc_out behind long mesh frames and count the mesh beats taken meanwhile. The mesh
+  // buffer holds 128 beats, so mesh_in must fill at least three quarters of it before it stops.
+  task mesh_buffer_fill();
+    longint start_count;
+    longint taken;
+    acc_sink.blocked = 1;
+    start_count = mesh_source.beats;
+    for (int i = 0; i < 6; i++) begin
+      send_mesh("b1", 2, 1, 1000);
+    end
+    cycles(800);
+    taken = mesh_source.beats - start_count;
+    $display("BENCH backpressure: mesh_in took %0d beats while acc_out was stalled", taken);
+    if (taken < 96) begin
+      bench_fail($sformatf("backpressure: mesh_in stopped after %0d beats with acc_out stalled, the mesh buffer holds 128",
+                           taken));
+    end
+    acc_sink.blocked = 0;
+    drain();
+  endtask
+
+  // Hold a known number of beats in the recirculation buffer behind a stalled mesh_out, then
+  // offer short access frames and count those taken at the given threshold.
+  task threshold_probe(int threshold, int moved_frames, int moved_beats, output longint taken);
+    longint start_count;
+    reg_write(REG_RECIRC_THRESHOLD, 32'(threshold));
+    mesh_sink.blocked = 1;
+
+    // park a long frame at the head of the access-to-mesh path
+    send_native("b1", 1200);
+    cycles(150);
+
+    // fill the recirculation buffer with whole beats of stripped frames
+    for (int i = 0; i < moved_frames; i++) begin
+      send_mesh("b2", 1, 0, 32 * moved_beats + 4, 0, 2, 1);
+    end
+    cycles(400);
+
+    // offer access frames
+    start_count = acc_source.frames;
+    for (int i = 0; i < 12; i++) begin
+      send_native("b0", 64);
+    end
+    cycles(400);
+    taken = acc_source.frames - start_count;
+    mesh_sink.blocked = 0;
+    drain();
+  endtask
+
+  // Compare the access frames taken with the recirculation buffer holding exactly the threshold,
+  // and one beat more.
+  task threshold_boundary(int moved_frames, int moved_beats);
+    int held;
+    longint at_threshold;
+    longint above_threshold;
+    held = moved_frames * moved_beats;
+    threshold_probe(held, moved_frames, moved_beats, at_threshold);
+    threshold_probe(held - 1, moved_frames, moved_beats, above_threshold);
+    $display("BENCH backpressure: %0d beats held for pass two, %0d access frames taken at threshold %0d and %0d at %0d",
+             held, at_threshold, held, above_threshold, held - 1);
+    if (above_threshold >= at_threshold) begin
+      bench_fail($sformatf("backpressure: access heads not withheld with %0d beats held and threshold %0d (%0d frames taken, %0d at threshold %0d)",
+                           held, held - 1, above_threshold, at_threshold, held));
+    end
+  endtask
 
   task run_backpressure();
     longint start;
@@ -1116,6 +1243,16 @@
     $display("BENCH backpressure: with one miss in ten, mesh_out carries %0d and acc_in %0d beats per 1000 cycles",
              mesh_out_beats, access_frames);
     drain();
+
+    // mesh buffer filled behind a stalled acc_out
+    $display("BENCH backpressure: mesh buffer filled behind a stalled acc_out");
+    mesh_buffer_fill();
+
+    // recirculation threshold at its boundary
+    $display("BENCH backpressure: recirculation threshold with mesh_out stalled");
+    threshold_boundary(2, 20);
+    threshold_boundary(3, 23);
+    reg_write(REG_RECIRC_THRESHOLD, 32'd64);
     check_counters('{1, 2, 131});
   endtask
 
