@@ -1,8 +1,7 @@
 # Equivalence check
 
-# The netlist checked is the last stage that CI runs. Set EQ_STAGE to 13_detail_route once the
-# flow routes in CI.
-EQ_STAGE ?= 9_detail_place
+# The netlist checked is the last stage that CI runs, the routed one.
+EQ_STAGE ?= 11_route
 EQ_DATABASE ?= $(BUILD)/$(EQ_STAGE).odb
 
 # The reference reads the clock gate map in place of the wrapper's behavioral latch, as synthesis

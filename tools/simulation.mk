@@ -1,6 +1,6 @@
 # Scan and reset simulations
 
-SCAN_STAGE ?= 9_detail_place
+SCAN_STAGE ?= 11_route
 SCAN_DATABASE ?= $(BUILD)/$(SCAN_STAGE).odb
 SIM_THREADS ?= 4
 
