@@ -83,14 +83,18 @@ include flow/backend.mk
 include tools/simulation.mk tools/eqcheck.mk
 
 # Continuous integration
-# The test command of the README: the sign-off checks that need only the sources (with mutants), the flow at full
-# size as far as it closes (placement), the floorplan and scan check, the early sign-off on the
-# placed layout, equivalence, the scan shift and the four-state reset check.
+# The test command of the README: the sign-off checks that need only the sources (with mutants and
+# coverage), the flow at full size through detailed routing, the floorplan and scan check, the early
+# sign-off on the placed layout beside the clock tree and routing, the routed layout check,
+# equivalence of the routed netlist, the scan shift and the four-state reset check.
 ci:
-	signoff run signoff/mtf.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/mtf.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) check
-	signoff run signoff/mtf.toml --early $(BUILD)/9_detail_place.def --out build/signoff-early
+	signoff run signoff/mtf.toml --early $(BUILD)/9_detail_place.def --out build/signoff-early -j 3 > build/signoff-early.log 2>&1 & \
+	  early=$$!; $(MAKE) route THREADS=12; route=$$?; wait $$early; status=$$?; tail -3 build/signoff-early.log; \
+	  test $$route -eq 0 -a $$status -eq 0
+	$(MAKE) route-check
 	$(MAKE) eqcheck
 	$(MAKE) scan_shift
 	$(MAKE) reset_xcheck

@@ -174,14 +174,29 @@ and the peer pair on the east side, toward the mesh egress. The south band
 opens a channel of about 10 um after its fourth pair from the west, and the
 clock, reset, register port and test pins enter there.
 
-The middle band, about 90 um high, carries the 256-bit datapaths from edge
+The middle band, about 104 um high, carries the 256-bit datapaths from edge
 to edge. From west to east it holds the access ports and parser, the access
-payload buffer, the mesh-to-access strip and insert logic, the arbiter,
-result merge, recirculation buffer and counters at the centre, the
-access-to-mesh insert logic and fragmenter, the mesh payload buffer, and the
-mesh parser and ports. Signals route over the macros on M5 to M7, since the
-macros block M1 to M4. Each 256-bit hop is registered at no more than about
-150 um.
+payload buffer and the recirculation buffer, the mesh-to-access strip and
+insert logic, the arbiter, result merge and result queues at the centre, the
+access-to-mesh insert logic and fragmenter, the counters and the mesh payload
+buffer, and the mesh parser and ports. Signals route over the macros on M5
+to M7, since the macros block M1 to M4. Each 256-bit hop is registered at no
+more than about 150 um.
+
+The 16 register files stand in eight mirrored pairs near the edges of the
+middle band, alternately against the south and the north band, 6 um from
+it. Four pairs sit in the west quarter and four in the east quarter, so the
+centre of the band, which holds the result queues and the realigners, has no
+macro, and the band keeps M2 to M4 over its full height between the pairs.
+Each pair is centred on a gap between two RAM pairs of the band beside it,
+never in front of a RAM pin channel, and its own 12 um channel holds one
+strap pair of the core grid at least 2.7 um from both pin edges. Centred on
+the middle band, the register files had split it in two and global routing
+overflowed over them; the layout runs record the trials.
+
+Every standard cell keeps one site free on each side. Without that the
+queues and realigners packed the centre of the band to the placement
+density and the router could not fill it.
 
 Port budgets
 ^^^^^^^^^^^^

@@ -5,7 +5,7 @@ KLAYOUT_PYTHON ?= python3
 VIEW_DIR := $(BUILD)/views
 REPORT_DIR := $(BUILD)/reports
 
-.PHONY: cts route eco fill final gds picture views handoff clock-report cell-shares
+.PHONY: cts route eco fill final gds picture views handoff clock-report cell-shares route-check
 
 # Stages after placement
 # backend_stage NAME SCRIPT PREVIOUS: as the layout stages, with the thread count passed on.
@@ -86,3 +86,11 @@ clock-report: $(BUILD)/final.def
 # Cell shares
 cell-shares: $(BUILD)/final.def
 	DEF=$(BUILD)/final.def $(CHECKER) scripts/cell_shares.tcl
+
+# Routed layout check
+# Unrouted nets, supply pins, router violations and slack of a routed stage; violations and negative
+# slack pass only while signoff/pending lists them.
+ROUTE_CHECK_STAGE ?= 11_route
+route-check: $(BUILD)/$(ROUTE_CHECK_STAGE).odb
+	DEF=$(BUILD)/$(ROUTE_CHECK_STAGE).def DRC=$(REPORT_DIR)/$(ROUTE_CHECK_STAGE).drc TIMING=$(REPORT_DIR)/$(ROUTE_CHECK_STAGE).timing \
+	  PENDING=signoff/pending $(CHECKER) scripts/check_route.tcl

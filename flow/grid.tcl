@@ -16,8 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch $grid_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch $grid_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch $grid_pitch -offset $grid_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch $grid_pitch -offset $grid_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch [expr {2 * $grid_pitch}] -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch $chip_grid_pitch -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch $chip_grid_pitch -offset 4.0
@@ -30,11 +30,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Build the macro grids
 # The macros' supply pins are M4 stripes across their width. Denser M5 straps over each macro pick them
-# up and join the core's M6.
-define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_128x64} -grid_over_boundary -halo 0.5
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# up and join the core's M6. The straps keep 1.5 um from both side edges, so that none lands beside
+# the M4 signal pins of a mirrored macro, where the router could not reach the pins around its vias.
+define_pdn_grid -name rams -macro -cells fakeram_256x128 -halo 0.5
+add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.6 -pitch 2.28 -offset 1.5
+add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
+
+define_pdn_grid -name regfiles -macro -cells fakeregfile_128x64 -halo 0.5
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 1.5
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
 
 pdngen
 

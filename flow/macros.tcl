@@ -60,6 +60,7 @@ set south_gap [expr {($spare - $south_channel) / 5.0}]
 if {$south_gap < 0} {
   error "macros: the south band lacks [expr {-5 * $south_gap}] um of width"
 }
+array set gap_centres {0 {} 1 {}}
 set band_order {{ap 0 1} {ap 2 3} {client 0 1} {client 2 3} {client 4 5} {client 6 7} {peer 0 1}}
 foreach {lane y gap west_orient east_orient} [list \
     0 [expr {$core_y1 - $ram_height - $track_step}] $north_gap MY R0 \
@@ -70,34 +71,59 @@ foreach {lane y gap west_orient east_orient} [list \
     lassign $pair kind west east
     place_pair $macro($lane,$kind,$west) $macro($lane,$kind,$east) $x $y $ram_width $pair_channel $west_orient $east_orient
     incr pair_index
-    set x [expr {$x + $pair_width + (($lane == 1 && $pair_index == 4) ? $south_channel : $gap)}]
+    set step [expr {($lane == 1 && $pair_index == 4) ? $south_channel : $gap}]
+    set x [expr {$x + $pair_width + $step}]
+    if {$pair_index < 7} {
+      lappend gap_centres($lane) [expr {$x - $step / 2.0}]
+    }
   }
 }
 
 # Place the middle band
-# The access-to-mesh payload buffer sits at a fifth of the width, the recirculation buffer and the
-# counters at the centre and the mesh-to-access payload buffer at four fifths, each as mirrored pairs
-# facing a channel. The pairs stand against the south and north edges of the band in turn, so the
-# datapath between them keeps M2 to M4 over the band's full height. Centred on the band, they had
-# split it in two and global routing overflowed over them.
-set middle_y0 [expr {$core_y0 + $ram_height + $band_halo}]
-set middle_y1 [expr {$core_y1 - $ram_height - $band_halo - $track_step}]
+# The access-to-mesh payload buffer and the recirculation buffer sit in the west part of the band, the
+# counters and the mesh-to-access payload buffer in the east part, as mirrored pairs facing a channel.
+# The pairs stand near the south and north edges of the band in turn, so the datapath between them
+# keeps M2 to M4 over the band's full height, and the centre of the band, where the result queues and
+# realigners sit, has no macro. Each pair is centred on a gap between two RAM pairs of the band beside
+# it, because one in front of a RAM pin channel blocked the wires leaving it. A strip along each band
+# carries the wires that leave its channels.
+set middle_y0 [expr {$core_y0 + $ram_height + $band_halo + $regfile_gap}]
+set middle_y1 [expr {$core_y1 - $ram_height - $band_halo - $regfile_gap - $track_step}]
 set regfile_pair [expr {2 * $regfile_width + $regfile_channel}]
-set pair_index 0
-foreach {centre names} [list \
-    0.2 [list $macro(a2m,0) $macro(a2m,1) $macro(a2m,2) $macro(a2m,3)] \
-    0.5 [list $macro(recirc,0) $macro(recirc,1) $macro(recirc,2) $macro(recirc,3) \
-              $macro(tx,0) $macro(tx,1) $macro(rx,0) $macro(rx,1)] \
-    0.8 [list $macro(m2a,0) $macro(m2a,1) $macro(m2a,2) $macro(m2a,3)]] {
-  set pairs [expr {[llength $names] / 2}]
-  set group_width [expr {$pairs * $regfile_pair + ($pairs - 1) * $band_halo}]
-  set x [expr {$core_x0 + $centre * $core_width - $group_width / 2.0}]
-  foreach {west east} $names {
-    set y [expr {$pair_index % 2 ? $middle_y1 - $regfile_height : $middle_y0}]
-    place_pair $west $east $x $y $regfile_width $regfile_channel MY R0
-    set x [expr {$x + $regfile_pair + $band_halo}]
-    incr pair_index
+set m5_pitch 0.048
+set regfile_track_phase 0.008
+foreach {west east lane gap_index} [list \
+    $macro(a2m,0) $macro(a2m,1) 1 0 \
+    $macro(a2m,2) $macro(a2m,3) 0 0 \
+    $macro(recirc,0) $macro(recirc,1) 1 1 \
+    $macro(recirc,2) $macro(recirc,3) 0 1 \
+    $macro(tx,0) $macro(tx,1) 1 4 \
+    $macro(rx,0) $macro(rx,1) 0 4 \
+    $macro(m2a,0) $macro(m2a,1) 1 5 \
+    $macro(m2a,2) $macro(m2a,3) 0 5] {
+  set x [expr {[lindex $gap_centres($lane) $gap_index] - $regfile_pair / 2.0}]
+
+  # keep the core's M5 straps clear of the pin edges
+  # The channel holds one VSS and VDD strap pair of the core grid, which must keep grid_clearance from
+  # both pin edges; the pair is moved along x until it does.
+  set strap_start [expr {$core_x0 + $grid_offset - 0.06}]
+  set distance [expr {fmod($strap_start - ($x + $regfile_width) + 100 * $grid_pitch, $grid_pitch)}]
+  set strap_span 0.84
+  set latest [expr {$regfile_channel - $grid_clearance - $strap_span}]
+  if {$distance < $grid_clearance} {
+    set x [expr {$x - ($grid_clearance - $distance)}]
+  } elseif {$distance > $latest} {
+    set x [expr {$x + ($distance - $latest)}]
   }
+
+  # put the pins between M5 tracks
+  # A register file's signal pins are 24 nm squares on its edge. Where an M5 track crossed the pins of
+  # an unmirrored one, the router left end-of-line markers at every pin, so the pair is moved by up to
+  # half a track until the east macro's pin edge lies 4 nm past a track.
+  set x [expr {round(($x - $regfile_track_phase) / $m5_pitch) * $m5_pitch + $regfile_track_phase}]
+
+  set y [expr {$lane == 1 ? $middle_y0 : $middle_y1 - $regfile_height}]
+  place_pair $west $east $x $y $regfile_width $regfile_channel MY R0
 }
 
 foreach inst [$block getInsts] {

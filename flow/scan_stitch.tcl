@@ -200,19 +200,35 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   # Drive scan_out from the last flop
-  # The RTL ties scan_out low, so the tie cell and its net go first.
+  # The RTL ties scan_out low, through a tie cell or a buffer from a shared tie, so those cells and
+  # their nets go first. A net left with the port's name would clash with the port in a netlist.
   set old [$scan_out getNet]
-  if {$old ne "NULL"} {
+  $scan_out disconnect
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set loads 0
+    set driver NULL
     foreach iterm [$old getITerms] {
-      set tie [$iterm getInst]
-      if {[string match TIE* [[$tie getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
-        odb::dbInst_destroy $tie
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
       }
     }
-    $scan_out disconnect
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
+    if {$loads > 0} {
+      break
     }
+    set next NULL
+    if {$driver ne "NULL" && [regexp {^(TIE|BUF|HB)} [[$driver getMaster] getName]]} {
+      set input [$driver findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+      }
+      odb::dbInst_destroy $driver
+    } elseif {$driver ne "NULL"} {
+      break
+    }
+    odb::dbNet_destroy $old
+    set old $next
   }
   $scan_out connect [net_of $previous QN]
 }

@@ -44,10 +44,11 @@ set south_channel 10.0
 set macro_halo 1.0
 set band_halo 2.16
 set regfile_channel 12.0
+set regfile_gap 6.0
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L
-set tap_distance 25
+set tap_distance 20
 
 # Pins
 set pin_layers_horizontal {M4 M6}
@@ -61,6 +62,8 @@ set clock_layers M4-M7
 
 # Grid
 set grid_pitch 10.8
+set grid_offset 1.0
+set grid_clearance 2.7
 set chip_grid_pitch 43.2
 
 # Scan
@@ -84,6 +87,8 @@ set clock_max_skew 50
 set hold_margin 10
 
 # Global routing
-# M2 and M3 carry the cells' pin access and most short nets, so their capacity is cut hardest. The
-# placer reads the same figures when it looks at routes.
-set route_layer_adjustments {M2 0.50 M3 0.35 M4-M7 0.15}
+# M2 and M3 carry the cells' pin access and most short nets, so their capacity is cut hardest. Over
+# the macros M5 and M6 are the only free layers beside M7, and the grid's straps and vias take part of
+# them, so they are cut more than M4 and M7. The placer reads the same figures when it looks at
+# routes.
+set route_layer_adjustments {M2 0.50 M3 0.35 M4 0.15 M5 0.25 M6 0.35 M7 0.15}
