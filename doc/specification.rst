@@ -189,8 +189,7 @@ it. Four pairs sit in the west quarter and four in the east quarter, so the
 centre of the band, which holds the result queues and the realigners, has no
 macro, and the band keeps M2 to M4 over its full height between the pairs.
 Each pair is centred on a gap between two RAM pairs of the band beside it,
-never in front of a RAM pin channel, and its own 12 um channel holds one
-strap pair of the core grid at least 2.7 um from both pin edges. Centred on
+never in front of a RAM pin channel. Centred on
 the middle band, the register files had split it in two and global routing
 overflowed over them; the layout runs record the trials.
 

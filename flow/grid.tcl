@@ -30,17 +30,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Build the macro grids
 # The macros' supply pins are M4 stripes across their width. Denser M5 straps over each macro pick them
-# up and join the core's M6. The straps keep 1.5 um from both side edges, so that none lands beside
-# the M4 signal pins of a mirrored macro, where the router could not reach the pins around its vias.
-define_pdn_grid -name rams -macro -cells fakeram_256x128 -halo 0.5
-add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.6 -pitch 2.28 -offset 1.5
-add_pdn_connect -grid rams -layers {M4 M5}
-add_pdn_connect -grid rams -layers {M5 M6}
-
-define_pdn_grid -name regfiles -macro -cells fakeregfile_128x64 -halo 0.5
-add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 1.5
-add_pdn_connect -grid regfiles -layers {M4 M5}
-add_pdn_connect -grid regfiles -layers {M5 M6}
+# up and join the core's M6.
+define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_128x64} -grid_over_boundary -halo 0.5
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

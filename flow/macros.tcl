@@ -90,8 +90,6 @@ foreach {lane y gap west_orient east_orient} [list \
 set middle_y0 [expr {$core_y0 + $ram_height + $band_halo + $regfile_gap}]
 set middle_y1 [expr {$core_y1 - $ram_height - $band_halo - $regfile_gap - $track_step}]
 set regfile_pair [expr {2 * $regfile_width + $regfile_channel}]
-set m5_pitch 0.048
-set regfile_track_phase 0.008
 foreach {west east lane gap_index} [list \
     $macro(a2m,0) $macro(a2m,1) 1 0 \
     $macro(a2m,2) $macro(a2m,3) 0 0 \
@@ -102,26 +100,6 @@ foreach {west east lane gap_index} [list \
     $macro(m2a,0) $macro(m2a,1) 1 5 \
     $macro(m2a,2) $macro(m2a,3) 0 5] {
   set x [expr {[lindex $gap_centres($lane) $gap_index] - $regfile_pair / 2.0}]
-
-  # keep the core's M5 straps clear of the pin edges
-  # The channel holds one VSS and VDD strap pair of the core grid, which must keep grid_clearance from
-  # both pin edges; the pair is moved along x until it does.
-  set strap_start [expr {$core_x0 + $grid_offset - 0.06}]
-  set distance [expr {fmod($strap_start - ($x + $regfile_width) + 100 * $grid_pitch, $grid_pitch)}]
-  set strap_span 0.84
-  set latest [expr {$regfile_channel - $grid_clearance - $strap_span}]
-  if {$distance < $grid_clearance} {
-    set x [expr {$x - ($grid_clearance - $distance)}]
-  } elseif {$distance > $latest} {
-    set x [expr {$x + ($distance - $latest)}]
-  }
-
-  # put the pins between M5 tracks
-  # A register file's signal pins are 24 nm squares on its edge. Where an M5 track crossed the pins of
-  # an unmirrored one, the router left end-of-line markers at every pin, so the pair is moved by up to
-  # half a track until the east macro's pin edge lies 4 nm past a track.
-  set x [expr {round(($x - $regfile_track_phase) / $m5_pitch) * $m5_pitch + $regfile_track_phase}]
-
   set y [expr {$lane == 1 ? $middle_y0 : $middle_y1 - $regfile_height}]
   place_pair $west $east $x $y $regfile_width $regfile_channel MY R0
 }

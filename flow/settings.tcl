@@ -63,7 +63,6 @@ set clock_layers M4-M7
 # Grid
 set grid_pitch 10.8
 set grid_offset 1.0
-set grid_clearance 2.7
 set chip_grid_pitch 43.2
 
 # Scan

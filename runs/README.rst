@@ -18,4 +18,11 @@ P5     detailed placement          4496246  +12.8     0         n/a       n/a   
 P6     detailed placement          5e4997a  +17.5     0         n/a       n/a         n/a    24,069 um2   004-short-mesh-frames.rst
 R1     final, earlier netlist      scratch  -67.5     -1,550    +13.3     none        534    n/a          003-first-clock-tree-and-route.rst
 R2     global route, full netlist  scratch  n/a       n/a       n/a       43% edges   n/a    n/a          003-first-clock-tree-and-route.rst
+C1     clock tree, padded place    scratch  -86.6     -8,100    -23.1     n/a         n/a    n/a          006-clock-gates-and-scan-order.rst
+C5     clock tree, slots fixed     e2b8c41  -55.8     -25,800   +9.7      n/a         n/a    n/a          006-clock-gates-and-scan-order.rst
+R3     final, whole sign-off       a22bc41  -111.3    -54,380   -26.3     0 edges     11,773 27,557 um2   008-first-sign-off.rst
+R4     detailed route              scratch  n/a       n/a       n/a       6 edges     3,114  n/a          007-first-full-route.rst
+R5     detailed route              scratch  n/a       n/a       n/a       n/a         1,737  n/a          007-first-full-route.rst
+R6     detailed route              scratch  n/a       n/a       n/a       n/a         2,020  n/a          007-first-full-route.rst
+R7     detailed route              008e7e3  n/a       n/a       n/a       n/a         4,490  n/a          007-first-full-route.rst
 =====  ==========================  =======  ========  ========  ========  ==========  =====  ===========  ==========================

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/mtf/synth/mtf.v"
-def = "build/mtf/9_detail_place.def"
+def = "build/mtf/final.def"
 gds = "build/mtf/final.gds"
 
 # Supply feed points
@@ -101,3 +101,46 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
+
+# Clock-domain crossings
+# The register port's request and acknowledge are four-phase levels, each through a two-stage
+# synchronizer; the held address, data and response are stable while the synchronized level that
+# loads them is asserted.
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "mgmt_rst_n"]
+to = ["u_core_reset.u_sync.stage", "u_mgmt_reset.u_sync.stage"]
+reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_cdc.core_ack", "u_table_ctrl.core_ready"]
+reason = "acknowledge and table-ready levels of the core, read by the management side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_cdc.core_req"]
+gated_by = ["u_table_ctrl.core_ready", "u_core_reset.reset_n_synced"]
+reason = "request level of the management side; the synchronizer is held clear in core reset and until the tables are cleared"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cdc.held_we", "u_reg_cdc.held_addr", "u_reg_cdc.held_wdata"]
+reason = "held by the management side while its request is asserted, and captured by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cdc.held_response"]
+reason = "held by the core while its acknowledge is asserted, and read by the management side on the synchronized acknowledge"
+
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from mgmt_clk to clk; it is open only in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["acc_in_tuser[26]", "acc_in_tuser[27]", "acc_in_tuser[28]", "acc_in_tuser[29]", "acc_in_tuser[30]", "acc_in_tuser[31]", "mesh_in_tuser", "reg_addr[0]", "reg_addr[1]"]
+reason = "acc_in_tuser bits 31:26 are reserved, mesh_in_tuser is not read, and register addresses are byte addresses of 32-bit registers whose bits 1:0 are ignored (interface guide, ports and register map)"
