@@ -61,8 +61,13 @@ the ends of its own M4 supply stripes, 48 nm inside its edge::
     M4, 496 Lef58EolKeepOut on M4, 483 Short on M6
 
 R8 restored R6's macro grid and kept the track alignment, with the same
-result, so the track alignment caused it. Both changes were taken out again,
-and the flow is R6's.
+result, so the track alignment caused it. Both changes were taken out again.
+R9 ran the committed flow (commit cbe9f44), placed exactly as R6 (+3.70 ps),
+and routed to the same 2,020 markers with 12 threads. Its route stage read
+-172.0 ps of setup and +6.7 ps of hold; ``make route-check`` passed with the
+markers and the setup slack listed in ``signoff/pending``. That slack comes
+from the stage's own extraction on wires with markers; sign-off has not
+judged this layout.
 
 Timing
 ------

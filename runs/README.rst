@@ -25,4 +25,6 @@ R4     detailed route              scratch  n/a       n/a       n/a       6 edge
 R5     detailed route              scratch  n/a       n/a       n/a       n/a         1,737  n/a          007-first-full-route.rst
 R6     detailed route              scratch  n/a       n/a       n/a       n/a         2,020  n/a          007-first-full-route.rst
 R7     detailed route              008e7e3  n/a       n/a       n/a       n/a         4,490  n/a          007-first-full-route.rst
+R8     detailed route              scratch  n/a       n/a       n/a       n/a         4,713  n/a          007-first-full-route.rst
+R9     detailed route (R6 again)   cbe9f44  -172.0    -92,279   +6.7      0 unrouted  2,020  70,762 um2   007-first-full-route.rst
 =====  ==========================  =======  ========  ========  ========  ==========  =====  ===========  ==========================

@@ -87,6 +87,9 @@ proc link_ends {net inverted depth} {
     return {}
   }
   set ends {}
+  if {[regexp {^scan_out\[(\d+)\]$} $net -> index]} {
+    return [list [list port $index $inverted]]
+  }
   if {![info exists ::loads($net)]} {
     return {}
   }
