@@ -27,6 +27,10 @@ placement               fail    6 cells 32.4 um from a tap (30 um at most)
 lvs                     fail    839 shorts in the trace of the routed wires
 electrical              fail    96 pins over the slew limit, 1 over the load limit
 slack                   fail    setup -111.3 ps, output -67.3 ps, hold -0.3 to -30.7 ps
+macros                  pass    11 of 11 items
+ir                      fail    16.9% on VDD, 21.4% on VSS, against 3%
+drc                     fail    spacing on M2 to M7 and V4 to V6 in 215 of 1,073 windows
+mutants                 fail    28 of 30 caught; failed only on the pending row it still had
 ======================  ======  ===================================================================
 
 Lines from the report::
@@ -39,6 +43,9 @@ Lines from the report::
     fail hold/shift/FF: -0.026317 ns (at least 0), 45 of 90111 endpoints miss
     fail shorts: 839 shorts: VDD to _000342_ to _000509_ to _001157_, ...
     fail slew/func/SS: 96 pins over; worst _122793_/B 0.6431 ns (at most 0.32)
+    fail drop/VDD: 16.901 % (at most 3), 118 mV at u_buffers.g_recirc[1].u_rf.u_macro
+    fail drop/VSS: 21.425 % (at most 3), 150 mV at clkbuf_leaf_10_clk_macro
+    fail rule/M6.S.2: 432 of 'Min. horizontal spacing between M6 : 40nm' at (183.25, 199.76)
 
 Diagnosis and what followed
 ---------------------------
@@ -52,6 +59,11 @@ Diagnosis and what followed
   the two resets, the request, acknowledge and ready levels through
   synchronizers, and the held address, data and response as qualified by
   them. Not yet judged by a run.
+* The static drop is fed at one bump of each rail in every 86.4 um square,
+  on M9 straps that the kit makes resistive. Its 17 to 21% is the largest
+  miss of the run; the grid above M6 needs denser or wider straps, or the
+  chip more bumps, and that has not been tried.
+* The DRC markers cluster where the router left its own, near (183, 198) um.
 * The cells far from a tap sat in the 2 um strip between the south band and
   a register file; the register files now stand 6 um from the bands and taps
   are 20 um apart.
@@ -65,7 +77,7 @@ port registers at 337.3 to 367.4 ps, but 586 sinks above 380 ps (at most
 Not run or not judged
 ---------------------
 
-When this record was written the run was still in its DRC deck and had not
-reported DRC, static IR drop, routing, the SDC checks or the levels; it had
-run for 2 hours 35 minutes beside the layout runs. Mutants and coverage
+When this record was written the run had reported everything above after
+3 hours, beside the layout runs, and had not yet reported the routing check,
+the SDC checks or the levels, nor written its figures to runs/signoff.csv. Mutants and coverage
 figures in the README come from the bench's own ``--only`` runs.
