@@ -249,17 +249,23 @@ of each rail. In the chip the block's share of the drop adds to the chip
 grid's own, so the budget for the block alone is its part of the chip's
 limit.
 
-The chip feeds the block from its bump array through the M9 straps, which
-run upright on a 43.2 um pitch, with the M8 straps across them. The drop is
-judged with one VDD bump and one VSS bump in every 86.4 um square, VSS
-offset by half a square in both directions, each modelled as a feed point
-where its M9 strap crosses an M8 strap of the same net.
+The chip grid's M8 and M9 straps are 1.6 um wide, one of each rail every
+5.4 um on both layers, with VSS 2.7 um beside VDD. M8 and M9 are 0.40 ohm a
+square and at most 2 um wide, and the block draws about 0.42 W on 0.10 mm2,
+so the top layers carry a dense mesh rather than a few wide straps.
+
+The chip feeds the block from its bump array through the M9 straps. The
+drop is judged with one VDD bump and one VSS bump in every 86.4 um square,
+VSS offset by about half a square in both directions. Each bump has a 16 um
+pad that meets the M9 straps of its rail under it, and each crossing of
+such a strap with an M8 strap of the same rail under the pad is one feed
+point. ``scripts/power_sources.py`` writes the feed points from the grid.
 
 ================  =============================  ============================
-Rail              x of the feed points (um)       y of the feed points (um)
+Rail              x of the bump centres (um)      y of the bump centres (um)
 ================  =============================  ============================
-VDD               9.76, 96.16, 182.56, 268.96,   9.76, 96.16, 182.56, 268.96
-                  355.36
+VDD               8.86, 95.26, 181.66, 268.06,   8.86, 95.26, 181.66, 268.06
+                  354.46
 VSS               49.36, 135.76, 222.16, 308.56  49.36, 135.76, 222.16
 ================  =============================  ============================
 

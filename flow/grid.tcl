@@ -13,14 +13,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 feed M5 and M6 straps, which also cross the macros. M7 joins them to the chip
 # grid's M8 and M9 straps, which carry the block's supply pins. Vias between M6 and M7 and between M8
 # and M9 need wider cut pitches than pdngen picks, or they break the deck's cut spacing.
+# The block draws about 0.42 W on 0.10 mm2. M8 and M9 are 0.40 ohm a square and at most 2 um wide, so
+# the chip grid puts a 1.6 um strap of each rail every $chip_grid_pitch um on both layers (59% of
+# each layer), with VSS 2.7 um beside VDD. With one strap of each rail every 43.2 um, the static
+# drop was 17% of VDD (record 008).
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch $grid_pitch -offset $grid_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch $grid_pitch -offset $grid_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch [expr {2 * $grid_pitch}] -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch $chip_grid_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch $chip_grid_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $chip_grid_spacing -pitch $chip_grid_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $chip_grid_spacing -pitch $chip_grid_pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -63,7 +63,8 @@ set clock_layers M4-M7
 # Grid
 set grid_pitch 10.8
 set grid_offset 1.0
-set chip_grid_pitch 43.2
+set chip_grid_pitch 5.4
+set chip_grid_spacing 1.1
 
 # Scan
 set scan_chains 24
