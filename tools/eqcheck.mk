@@ -27,12 +27,16 @@ $(EQ_DIR)/in/ref.v: $(EQ_RTL) tools/eqcheck.mk
 	@gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out --threads $(EQ_THREADS) \
 	  --findings $(EQ_DIR)/in/findings.txt -o $@ $(EQ_RTL) > $(EQ_DIR)/out/ref.log 2>&1 || (tail -20 $(EQ_DIR)/out/ref.log; exit 1)
 
-# Netlist of the last stage, without scan_out
+# Netlist of the last stage, without scan_out and with the clock gate copies folded, and the cones
+# before the copies' pins and their originals' (tools/eqcheck_netlist.tcl)
 $(EQ_DIR)/in/net.v: $(EQ_DATABASE) tools/eqcheck_netlist.tcl
 	@mkdir -p $(@D) $(EQ_DIR)/out
 	@echo "eqcheck: writing the netlist of $(EQ_DATABASE)"
-	@EQ_DATABASE=$(EQ_DATABASE) EQ_NETLIST=$@ $(PNR) $(PNR_LOG) $(EQ_DIR)/out/netlist.log tools/eqcheck_netlist.tcl > /dev/null 2>&1 \
+	@rm -f $@ $(EQ_DIR)/in/cones_golden.v $(EQ_DIR)/in/cones_candidate.v
+	@EQ_DATABASE=$(EQ_DATABASE) EQ_NETLIST=$@.new EQ_CONES_GOLDEN=$(EQ_DIR)/in/cones_golden.v \
+	  EQ_CONES_CANDIDATE=$(EQ_DIR)/in/cones_candidate.v $(PNR) $(PNR_LOG) $(EQ_DIR)/out/netlist.log tools/eqcheck_netlist.tcl > /dev/null 2>&1 \
 	  || (tail -20 $(EQ_DIR)/out/netlist.log; exit 1)
+	@mv $@.new $@
 	@grep "^eqcheck_netlist" $(EQ_DIR)/out/netlist.log
 
 # Synthesis stages as hints
@@ -47,15 +51,29 @@ $(EQ_DIR)/job.yaml: tools/eqcheck_job.yaml tools/eqcheck.mk
 	@liberty=$$(printf "'%s', " $(EQ_LIBERTY)); \
 	  sed -e "s|@LIBERTY@|$${liberty%, }|" -e "s|@BUDGET@|$(EQ_BUDGET)|" -e "s|@THREADS@|$(EQ_THREADS)|" $< > $@
 
-# Prove the netlist equal to the RTL
-# The checker refuses inputs in its working folder and paths through links, so it runs in the real
-# folder with its inputs in in/. Only exit 0 is a proof: 2 means no answer, a time-out among them.
-eqcheck: $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/net.v $(EQ_DIR)/in/stages/hints.lec $(EQ_DIR)/job.yaml
-	@echo "eqcheck: proving $(EQ_DATABASE) equal to the RTL, scan_en held at 0, budget $(EQ_BUDGET) s"
-	@cd $$(realpath $(EQ_DIR)) && rm -f out/report.json out/status && start=$$(date +%s) && \
-	  { eqcheck --config job.yaml; echo $$? > out/status; } 2>&1 | tee out/eqcheck.txt \
+$(EQ_DIR)/cones.yaml: tools/eqcheck_cones.yaml tools/eqcheck.mk
+	@mkdir -p $(@D)
+	@liberty=$$(printf "'%s', " $(EQ_LIBERTY)); \
+	  sed -e "s|@LIBERTY@|$${liberty%, }|" -e "s|@THREADS@|$(EQ_THREADS)|" $< > $@
+
+# Run one eqcheck job in the real folder: JOB, WHAT
+define eq_run
+	cd $$(realpath $(EQ_DIR)) && rm -f out/$(1).json out/$(1).status && start=$$(date +%s) && \
+	  { eqcheck --config $(1).yaml; echo $$? > out/$(1).status; } 2>&1 | tee out/$(1).txt \
 	    | grep --line-buffered -E "at work|diagnosis|Verdict"; \
-	  status=$$(cat out/status 2>/dev/null || echo 5); \
-	  echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s, report in $(EQ_DIR)/out/report.json"; \
-	  if [ "$$status" = 0 ]; then echo "eqcheck: PASS $(EQ_STAGE) equals the RTL"; \
-	  else echo "eqcheck: FAIL $(EQ_STAGE) (exit $$status: 1 not equal, 2 no answer or out of time, 3 to 5 refused or not run)"; exit 1; fi
+	  status=$$(cat out/$(1).status 2>/dev/null || echo 5); \
+	  echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s, report in $(EQ_DIR)/out/$(1).json"; \
+	  if [ "$$status" = 0 ]; then echo "eqcheck: PASS $(2)"; \
+	  else echo "eqcheck: FAIL $(2) (exit $$status: 1 not equal, 2 no answer or out of time, 3 to 5 refused or not run)"; exit 1; fi
+endef
+
+# Prove the netlist equal to the RTL
+# First the cones before the clock gate copies' pins equal to those before their originals' pins,
+# which makes folding the copies sound; then the folded netlist equal to the RTL. The checker
+# refuses inputs in its working folder and paths through links, so it runs in the real folder with
+# its inputs in in/. Only exit 0 is a proof: 2 means no answer, a time-out among them.
+eqcheck: $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/net.v $(EQ_DIR)/in/stages/hints.lec $(EQ_DIR)/job.yaml $(EQ_DIR)/cones.yaml
+	@echo "eqcheck: proving the clock gate copies of $(EQ_DATABASE) equal to their originals"
+	@$(call eq_run,cones,the clock gate copies of $(EQ_STAGE) compute their originals' gated clocks)
+	@echo "eqcheck: proving $(EQ_DATABASE) equal to the RTL, scan_en held at 0, budget $(EQ_BUDGET) s"
+	@$(call eq_run,job,$(EQ_STAGE) with its clock gate copies folded equals the RTL)
