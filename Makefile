@@ -14,7 +14,7 @@ include tools/tools.mk
 export FLOW_HOME
 STAGE_ENV = BUILD_DIR=$(BUILD) SDC_FILE=$(FLOW_SDC) NETLIST=$(SYNTH_DIR)/mtf.v
 
-.PHONY: all synth floorplan macros pins grid scan_swap global_place scan_stitch repair detail_place place check early clean FORCE
+.PHONY: ci ci-flow all synth floorplan macros pins grid scan_swap global_place scan_stitch repair detail_place place check early clean FORCE
 all: place
 
 # Stage inputs by content
@@ -84,15 +84,24 @@ include tools/simulation.mk tools/eqcheck.mk
 
 # Continuous integration
 # The test command of the README: the sign-off checks that need only the sources (with mutants and
-# coverage), the flow at full size through detailed routing, the floorplan and scan check, the early
-# sign-off on the placed layout beside the clock tree and routing, the routed layout check,
-# equivalence of the routed netlist, the scan shift and the four-state reset check.
+# coverage), which run beside the flow, the flow at full size through detailed routing, the
+# floorplan and scan check, the early sign-off on the placed layout beside routing, the routed
+# layout check, equivalence of the routed netlist, the scan shift and the four-state reset check.
+CI_ROUTE_THREADS ?= 8
 ci:
-	signoff run signoff/mtf.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	@mkdir -p build
+	signoff run signoff/mtf.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j 3 \
+	  > build/signoff-ci.log 2>&1 & sources=$$!; \
+	  $(MAKE) ci-flow; flow=$$?; wait $$sources; status=$$?; \
+	  echo "ci: sign-off checks of the sources (build/signoff-ci.log):"; grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)" build/signoff-ci.log; \
+	  echo "ci: flow and own checks exit $$flow, sign-off checks of the sources exit $$status"; \
+	  test $$flow -eq 0 -a $$status -eq 0
+
+ci-flow:
 	$(MAKE) place
 	$(MAKE) check
-	signoff run signoff/mtf.toml --early $(BUILD)/9_detail_place.def --out build/signoff-early -j 3 > build/signoff-early.log 2>&1 & \
-	  early=$$!; $(MAKE) route THREADS=12; route=$$?; wait $$early; status=$$?; tail -3 build/signoff-early.log; \
+	signoff run signoff/mtf.toml --early $(BUILD)/9_detail_place.def --out build/signoff-early -j 2 > build/signoff-early.log 2>&1 & \
+	  early=$$!; $(MAKE) route THREADS=$(CI_ROUTE_THREADS); route=$$?; wait $$early; status=$$?; tail -3 build/signoff-early.log; \
 	  test $$route -eq 0 -a $$status -eq 0
 	$(MAKE) route-check
 	$(MAKE) eqcheck
