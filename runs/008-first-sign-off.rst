@@ -5,7 +5,7 @@ The first whole ``signoff run`` judged the R3 layout: the netlist of commit
 e2b8c41 placed and routed by the flow of commit a22bc41, with the ECO stage,
 fill, the final database, GDS and both timing views, routed with 11,773
 markers left. It ran with ``-j 4`` beside the layout runs of record 007, and
-its figures went into ``runs/signoff.csv``.
+ended with the session before it wrote ``runs/signoff.csv``.
 
 Results
 -------

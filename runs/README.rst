@@ -27,4 +27,6 @@ R6     detailed route              scratch  n/a       n/a       n/a       n/a   
 R7     detailed route              008e7e3  n/a       n/a       n/a       n/a         4,490  n/a          007-first-full-route.rst
 R8     detailed route              scratch  n/a       n/a       n/a       n/a         4,713  n/a          007-first-full-route.rst
 R9     detailed route (R6 again)   cbe9f44  -172.0    -92,279   +6.7      0 unrouted  2,020  70,762 um2   007-first-full-route.rst
+R10    final, whole sign-off       18a00a8  -52.5     -19,370   -16.5     0 unrouted  1,908  27,404 um2   009-chip-grid-and-routed-equivalence.rst
+R11    detailed route, stopped     scratch  n/a       n/a       n/a       n/a         3,416  n/a          009-chip-grid-and-routed-equivalence.rst
 =====  ==========================  =======  ========  ========  ========  ==========  =====  ===========  ==========================
