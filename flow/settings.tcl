@@ -74,6 +74,11 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 24
 
 # Placement
+# The egress ports are kept in regions along their edges, from the core's edge over the width given
+# and over the core's height less the lane bands and their halos.
+set port_regions {mesh_port u_egress.u_mesh_port.* east access_port u_egress.u_access_port.* west}
+set port_region_width 30.0
+set port_region_y0 88.0
 # Every cell keeps one site free on each side. Without it the queues and realigners packed the middle
 # band to 70% and global routing overflowed there.
 set place_density 0.70
