@@ -1,7 +1,7 @@
 # Routing
 
 source flow/common.tcl
-load_stage 10_cts propagated
+load_stage 10_shift_hold propagated
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set_thread_count $threads
 
