@@ -9,6 +9,7 @@ set rules $platform_dir/rcx_patterns.rules
 
 # Time the routed wires
 extract_parasitics -ext_model_file $rules -for_timing
+report_check_types -max_slew -max_capacitance -violators
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: routed setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
@@ -21,7 +22,10 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
 
   # Repair on the routed design
+  # Slew and capacitance limits first: the routed wires of a few long nets put their loads over the
+  # library's 320 ps slew limit at sign-off (run R22).
   global_route -start_incremental
+  repair_design
   repair_timing -setup -skip_pin_swap
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin
