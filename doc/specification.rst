@@ -193,6 +193,15 @@ never in front of a RAM pin channel. Centred on
 the middle band, the register files had split it in two and global routing
 overflowed over them; the layout runs record the trials.
 
+The egress ports keep their registers in regions along their own edges: the
+access port's at the west end of the middle band and the mesh port's at the
+east end, each 30 um wide. An output has the rest of the period after its
+external delay from the register to the pin, and the ready input the same
+to reach every enable of the port, so the output registers, the skid
+registers and the ready logic all sit beside the pins. Left free, the placer
+put the mesh port next to the payload buffer that feeds it, 240 um from its
+pins.
+
 Every standard cell keeps one site free on each side. Without that the
 queues and realigners packed the centre of the band to the placement
 density and the router could not fill it.

@@ -6,8 +6,8 @@ load_stage 5_scan_swap
 # Keep the egress ports beside their pins
 # The mesh output pins stand in the middle of the east edge and the access output pins in the middle
 # of the west edge. Each port's output registers, its skid registers and the ready logic that enables
-# them must sit there: the outputs have 340 ps from the register to the pin, and the ready input has
-# 340 ps to reach every enable. Left free, the placer put the whole mesh port 240 um west of its pins,
+# them must sit there: the mesh outputs have 340 ps from the register to the pin, and mesh_out_tready
+# has 340 ps to reach every enable (the access port 440 ps each). Left free, the placer put the whole mesh port 240 um west of its pins,
 # near the access-to-mesh payload buffer that feeds it, and the outputs missed their budget by up to
 # 95 ps at the route stage of run R10; kept east alone, it drew part of the access port after it. Each
 # region spans the middle band over the given width from the core's edge; other cells may share it.
