@@ -5,28 +5,40 @@ One row per run that decided something. Slack is at the slow corner; WNS and
 TNS are setup, hold is the worst hold slack at the fast corner. A record of
 each run stands beside this table.
 
-=====  ==========================  =======  ========  ========  ========  ==========  =====  ===========  ==========================
-Run    Stage reached               Commit   WNS (ps)  TNS (ps)  Hold      Overflow    DRC    Cell area    Record
-=====  ==========================  =======  ========  ========  ========  ==========  =====  ===========  ==========================
-S1     synthesis, no clock gating  8f384c7  n/a       n/a       n/a       n/a         n/a    17,839 um2   001-first-synthesis.rst
-S2     synthesis, clock gating     1e36b47  n/a       n/a       n/a       n/a         n/a    16,541 um2   001-first-synthesis.rst
-P1     detailed placement          1e36b47  -12.3     -27       n/a       n/a         n/a    22,414 um2   002-first-placement.rst
-P2     detailed placement          02c8188  -55.9     -2,562    n/a       n/a         n/a    n/a          002-first-placement.rst
-P3     detailed placement          ecc684a  -46.2     -1,649    n/a       n/a         n/a    n/a          002-first-placement.rst
-P4     detailed placement          61bb951  -13.8     -80       n/a       n/a         n/a    n/a          002-first-placement.rst
-P5     detailed placement          4496246  +12.8     0         n/a       n/a         n/a    22,227 um2   002-first-placement.rst
-P6     detailed placement          5e4997a  +17.5     0         n/a       n/a         n/a    24,069 um2   004-short-mesh-frames.rst
-R1     final, earlier netlist      scratch  -67.5     -1,550    +13.3     none        534    n/a          003-first-clock-tree-and-route.rst
-R2     global route, full netlist  scratch  n/a       n/a       n/a       43% edges   n/a    n/a          003-first-clock-tree-and-route.rst
-C1     clock tree, padded place    scratch  -86.6     -8,100    -23.1     n/a         n/a    n/a          006-clock-gates-and-scan-order.rst
-C5     clock tree, slots fixed     e2b8c41  -55.8     -25,800   +9.7      n/a         n/a    n/a          006-clock-gates-and-scan-order.rst
-R3     final, whole sign-off       a22bc41  -111.3    -54,380   -26.3     0 edges     11,773 27,557 um2   008-first-sign-off.rst
-R4     detailed route              scratch  n/a       n/a       n/a       6 edges     3,114  n/a          007-first-full-route.rst
-R5     detailed route              scratch  n/a       n/a       n/a       n/a         1,737  n/a          007-first-full-route.rst
-R6     detailed route              scratch  n/a       n/a       n/a       n/a         2,020  n/a          007-first-full-route.rst
-R7     detailed route              008e7e3  n/a       n/a       n/a       n/a         4,490  n/a          007-first-full-route.rst
-R8     detailed route              scratch  n/a       n/a       n/a       n/a         4,713  n/a          007-first-full-route.rst
-R9     detailed route (R6 again)   cbe9f44  -172.0    -92,279   +6.7      0 unrouted  2,020  70,762 um2   007-first-full-route.rst
-R10    final, whole sign-off       18a00a8  -52.5     -19,370   -16.5     0 unrouted  1,908  27,404 um2   009-chip-grid-and-routed-equivalence.rst
-R11    detailed route, stopped     scratch  n/a       n/a       n/a       n/a         3,416  n/a          009-chip-grid-and-routed-equivalence.rst
-=====  ==========================  =======  ========  ========  ========  ==========  =====  ===========  ==========================
+===  ==========================  =======  ========  ========  =====  ==========  ======  ==========  ==========================================
+Run  Stage reached               Commit   WNS (ps)  TNS (ps)  Hold   Overflow    DRC     Cell area   Record
+===  ==========================  =======  ========  ========  =====  ==========  ======  ==========  ==========================================
+S1   synthesis, no clock gating  8f384c7  n/a       n/a       n/a    n/a         n/a     17,839 um2  001-first-synthesis.rst
+S2   synthesis, clock gating     1e36b47  n/a       n/a       n/a    n/a         n/a     16,541 um2  001-first-synthesis.rst
+P1   detailed placement          1e36b47  -12.3     -27       n/a    n/a         n/a     22,414 um2  002-first-placement.rst
+P2   detailed placement          02c8188  -55.9     -2,562    n/a    n/a         n/a     n/a         002-first-placement.rst
+P3   detailed placement          ecc684a  -46.2     -1,649    n/a    n/a         n/a     n/a         002-first-placement.rst
+P4   detailed placement          61bb951  -13.8     -80       n/a    n/a         n/a     n/a         002-first-placement.rst
+P5   detailed placement          4496246  +12.8     0         n/a    n/a         n/a     22,227 um2  002-first-placement.rst
+P6   detailed placement          5e4997a  +17.5     0         n/a    n/a         n/a     24,069 um2  004-short-mesh-frames.rst
+R1   final, earlier netlist      scratch  -67.5     -1,550    +13.3  none        534     n/a         003-first-clock-tree-and-route.rst
+R2   global route, full netlist  scratch  n/a       n/a       n/a    43% edges   n/a     n/a         003-first-clock-tree-and-route.rst
+C1   clock tree, padded place    scratch  -86.6     -8,100    -23.1  n/a         n/a     n/a         006-clock-gates-and-scan-order.rst
+C5   clock tree, slots fixed     e2b8c41  -55.8     -25,800   +9.7   n/a         n/a     n/a         006-clock-gates-and-scan-order.rst
+R3   final, whole sign-off       a22bc41  -111.3    -54,380   -26.3  0 edges     11,773  27,557 um2  008-first-sign-off.rst
+R4   detailed route              scratch  n/a       n/a       n/a    6 edges     3,114   n/a         007-first-full-route.rst
+R5   detailed route              scratch  n/a       n/a       n/a    n/a         1,737   n/a         007-first-full-route.rst
+R6   detailed route              scratch  n/a       n/a       n/a    n/a         2,020   n/a         007-first-full-route.rst
+R7   detailed route              008e7e3  n/a       n/a       n/a    n/a         4,490   n/a         007-first-full-route.rst
+R8   detailed route              scratch  n/a       n/a       n/a    n/a         4,713   n/a         007-first-full-route.rst
+R9   detailed route (R6 again)   cbe9f44  -172.0    -92,279   +6.7   0 unrouted  2,020   70,762 um2  007-first-full-route.rst
+R10  final, whole sign-off       18a00a8  -52.5     -19,370   -16.5  0 unrouted  1,908   27,404 um2  009-chip-grid-and-routed-equivalence.rst
+R11  detailed route, stopped     scratch  n/a       n/a       n/a    n/a         3,416   n/a         009-chip-grid-and-routed-equivalence.rst
+R12  final, R10 rebuilt          58ada90  -70.9     n/a       +10.1  n/a         n/a     n/a         010-egress-port-regions-and-shift-hold.rst
+R13  global route, failed        scratch  n/a       n/a       n/a    12% of die  n/a     n/a         010-egress-port-regions-and-shift-hold.rst
+R14  detailed route              scratch  -176.3    -133,120  +7.4   n/a         3,868   n/a         010-egress-port-regions-and-shift-hold.rst
+R15  detailed placement          scratch  -118.0    -56,122   n/a    n/a         n/a     n/a         010-egress-port-regions-and-shift-hold.rst
+R16  detailed placement          scratch  -21.8     -625      n/a    n/a         n/a     n/a         010-egress-port-regions-and-shift-hold.rst
+R17  final                       scratch  -43.4     n/a       +9.4   n/a         1,653   n/a         010-egress-port-regions-and-shift-hold.rst
+R18  clock tree, stopped         scratch  -69.0     -4,044    +9.9   n/a         n/a     n/a         010-egress-port-regions-and-shift-hold.rst
+R19  detailed route              scratch  n/a       n/a       n/a    n/a         2,375   n/a         010-egress-port-regions-and-shift-hold.rst
+R20  ECO stage                   scratch  -41.9     n/a       +10.1  n/a         1,599   n/a         010-egress-port-regions-and-shift-hold.rst
+R21  detailed route, stopped     scratch  -257.2    -114,572  +7.9   14% of die  3,202   n/a         010-egress-port-regions-and-shift-hold.rst
+R22  final, sign-off groups      0f731d2  -35.7     -1,543    +8.7   0 unrouted  1,653   27,320 um2  010-egress-port-regions-and-shift-hold.rst
+R23  final, sign-off groups      70c3da7  -40.9     -1,577    +8.7   0 unrouted  1,622   27,321 um2  010-egress-port-regions-and-shift-hold.rst
+===  ==========================  =======  ========  ========  =====  ==========  ======  ==========  ==========================================
