@@ -174,6 +174,19 @@ slew misses away; it is kept because the slack miss is of the same size
 either way and comes from logic depth, while the slew miss went from ten
 pins to one.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit b51e8d0 with an empty HOME passed in
+908 s: the sign-off checks of the sources (design, bench, coverage,
+mutants; lock is not applicable without the locked limits beside the
+clone), the flow through detailed routing with the same 2,091 markers and
+-104.1 ps as R23, the floorplan and scan check, the routed layout check,
+eqcheck of the routed netlist (cones 1 s, folded netlist 29 s), the scan
+shift of the 24 routed chains and the four-state reset check. The early
+sign-off on R23's placed layout passed lock, placement, exceptions,
+constrained and sdc.
+
 Next steps
 ----------
 
