@@ -156,6 +156,8 @@ ir                        7.28% on VDD (50.9 mV at ``u_buffers.g_a2m[1]``),
                           7.12% on VSS (49.8 mV at ``u_counters.g_rx[1]``)
 routing                   1,648 violations in 25 rules, 1,105 of them on M4
                           at the register files' pin edges
+clocks                    pass (16 items); constrained (19), exceptions (3)
+                          and sdc (21) pass too
 ========================  ====================================================
 
 ``make clock-report`` on R23: clk registers 326.3 to 436.7 ps (11 sinks
@@ -163,11 +165,9 @@ above 380 ps, three of them at 436.7 ps behind one clock gate copy of lane
 1, ``u_entry_gate.u_icg_split2``, whose five leaf buffers stand up to 50 um
 from it), macro clock pins 306.8 to 325.3 ps, port registers 333.0 to
 354.8 ps, skew 129.8 ps. ``make cell-shares``: hold buffers 4.19% of cell
-area, SLVT 14.78% of instances, 70.4% of the core filled. The clocks,
-constrained, exceptions and sdc checks were started on R23 but their
-per-corner audits take about 50 minutes each on one core, and the run was
-stopped before it reported; the four checks passed in the whole run on R10,
-whose constraints are the same.
+area, SLVT 14.78% of instances, 70.4% of the core filled. ``--only clocks,constrained,exceptions,sdc -j 2`` on R23 passed all four
+(16, 19, 3 and 21 items) after 7,523 s, most of it in the per-corner
+constraint audits on one core each.
 
 The slew repair cost 5.2 ps of setup against R22 and took nine of the ten
 slew misses away; it is kept because the slack miss is of the same size
