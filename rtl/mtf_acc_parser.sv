@@ -48,25 +48,13 @@ module mtf_acc_parser
     logic [31:0]                 tuser;
   } entry_t;
 
-  // byte offsets of the UDP header, indexed by {outer tag, IPv6}
-  function automatic int udp_offset(input int index);
-    return 34 + 4 * (index / 2) + 20 * (index % 2);
-  endfunction
+  // byte offsets of the UDP header, indexed by {outer tag, IPv6}: 34 bytes of Ethernet and IPv4
+  // header, 4 more for the outer tag, 20 more for IPv6. Constant tables, not functions, so that every
+  // front end reads the byte selects below as constant part-selects.
+  localparam int UDP_OFFSETS [4] = '{34, 54, 38, 58};
 
   // byte offsets where the inner frame can start
-  function automatic int inner_offset(input int position);
-    case (position)
-      0: return 0;
-      1: return 50;
-      2: return 54;
-      3: return 58;
-      4: return 62;
-      5: return 70;
-      6: return 74;
-      7: return 78;
-      default: return 82;
-    endcase
-  endfunction
+  localparam int INNER_OFFSETS [9] = '{0, 50, 54, 58, 62, 70, 74, 78, 82};
 
   function automatic logic [7:0] byte_at(input logic [DATA_BITS-1:0] data, input int index);
     return data[8*index +: 8];
@@ -233,8 +221,8 @@ module mtf_acc_parser
     tunnel = '0;
     for (int index = 0; index < 4; index++) begin
       for (int i = 0; i < TUNNEL_BYTES; i++) begin
-        if (udp_select[index] && window_present[(udp_offset(index) + i) / 32]) begin
-          tunnel[8*i +: 8] = tunnel[8*i +: 8] | window[8*(udp_offset(index) + i) +: 8];
+        if (udp_select[index] && window_present[(UDP_OFFSETS[index] + i) / 32]) begin
+          tunnel[8*i +: 8] = tunnel[8*i +: 8] | window[8*(UDP_OFFSETS[index] + i) +: 8];
         end
       end
     end
@@ -258,7 +246,7 @@ module mtf_acc_parser
     for (int position = 1; position < POSITIONS; position++) begin
       for (int index = 0; index < 4; index++) begin
         for (int words = 2; words <= 4; words++) begin
-          if (udp_offset(index) + 8 + 4 * words == inner_offset(position)) begin
+          if (UDP_OFFSETS[index] + 8 + 4 * words == INNER_OFFSETS[position]) begin
             inner_select[position] = inner_select[position] | (ap_select[index] & hlen_is[words]);
           end
         end
@@ -276,13 +264,13 @@ module mtf_acc_parser
     rest_offset = '0;
     for (int position = 0; position < POSITIONS; position++) begin
       if (inner_select[position]) begin
-        offset = offset | 7'(inner_offset(position));
-        limit = limit | 7'(inner_offset(position) + 14);
-        rest_offset = rest_offset | 7'(inner_offset(position) + 12);
+        offset = offset | 7'(INNER_OFFSETS[position]);
+        limit = limit | 7'(INNER_OFFSETS[position] + 14);
+        rest_offset = rest_offset | 7'(INNER_OFFSETS[position] + 12);
       end
       for (int i = 0; i < INNER_BYTES; i++) begin
-        if (inner_select[position] && window_present[(inner_offset(position) + i) / 32]) begin
-          inner[8*i +: 8] = inner[8*i +: 8] | window[8*(inner_offset(position) + i) +: 8];
+        if (inner_select[position] && window_present[(INNER_OFFSETS[position] + i) / 32]) begin
+          inner[8*i +: 8] = inner[8*i +: 8] | window[8*(INNER_OFFSETS[position] + i) +: 8];
         end
       end
     end

@@ -52,28 +52,13 @@ module mtf_mesh_parser
     inner_ip_t                   inner_ip;
   } entry_t;
 
-  // byte offsets of the UDP or EtherIP header, indexed by {outer tag, IPv6}
-  function automatic int tunnel_offset(input int index);
-    return 34 + 4 * (index / 2) + 20 * (index % 2);
-  endfunction
+  // byte offsets of the UDP or EtherIP header, indexed by {outer tag, IPv6}: 34 bytes of Ethernet and
+  // IPv4 header, 4 more for the outer tag, 20 more for IPv6. Constant tables, not functions, so that
+  // every front end reads the byte selects below as constant part-selects.
+  localparam int TUNNEL_OFFSETS [4] = '{34, 54, 38, 58};
 
   // byte offsets where the inner frame can start
-  function automatic int inner_offset(input int position);
-    case (position)
-      0: return 36;
-      1: return 40;
-      2: return 50;
-      3: return 54;
-      4: return 56;
-      5: return 58;
-      6: return 60;
-      7: return 62;
-      8: return 70;
-      9: return 74;
-      10: return 78;
-      default: return 82;
-    endcase
-  endfunction
+  localparam int INNER_OFFSETS [12] = '{36, 40, 50, 54, 56, 58, 60, 62, 70, 74, 78, 82};
 
   function automatic logic [7:0] byte_at(input logic [DATA_BITS-1:0] data, input int index);
     return data[8*index +: 8];
@@ -283,8 +268,8 @@ module mtf_mesh_parser
     tunnel = '0;
     for (int index = 0; index < 4; index++) begin
       for (int i = 0; i < TUNNEL_BYTES; i++) begin
-        if (tunnel_select[index] && window_present[(tunnel_offset(index) + i) / 32]) begin
-          tunnel[8*i +: 8] = tunnel[8*i +: 8] | window[8*(tunnel_offset(index) + i) +: 8];
+        if (tunnel_select[index] && window_present[(TUNNEL_OFFSETS[index] + i) / 32]) begin
+          tunnel[8*i +: 8] = tunnel[8*i +: 8] | window[8*(TUNNEL_OFFSETS[index] + i) +: 8];
         end
       end
     end
@@ -307,11 +292,11 @@ module mtf_mesh_parser
     inner_select = '0;
     for (int position = 0; position < POSITIONS; position++) begin
       for (int index = 0; index < 4; index++) begin
-        if (tunnel_offset(index) + 2 == inner_offset(position)) begin
+        if (TUNNEL_OFFSETS[index] + 2 == INNER_OFFSETS[position]) begin
           inner_select[position] = inner_select[position] | etherip_select[index];
         end
         for (int words = 2; words <= 4; words++) begin
-          if (tunnel_offset(index) + 8 + 4 * words == inner_offset(position)) begin
+          if (TUNNEL_OFFSETS[index] + 8 + 4 * words == INNER_OFFSETS[position]) begin
             inner_select[position] = inner_select[position] | (udp_select[index] & hlen_is[words]);
           end
         end
@@ -330,13 +315,13 @@ module mtf_mesh_parser
     rest_offset = '0;
     for (int position = 0; position < POSITIONS; position++) begin
       if (inner_select[position]) begin
-        strip = strip | 7'(inner_offset(position) + 4);
-        limit = limit | 7'(inner_offset(position) + 18);
-        rest_offset = rest_offset | 7'(inner_offset(position) + 16);
+        strip = strip | 7'(INNER_OFFSETS[position] + 4);
+        limit = limit | 7'(INNER_OFFSETS[position] + 18);
+        rest_offset = rest_offset | 7'(INNER_OFFSETS[position] + 16);
       end
       for (int i = 0; i < INNER_BYTES; i++) begin
-        if (inner_select[position] && window_present[(inner_offset(position) + i) / 32]) begin
-          inner[8*i +: 8] = inner[8*i +: 8] | window[8*(inner_offset(position) + i) +: 8];
+        if (inner_select[position] && window_present[(INNER_OFFSETS[position] + i) / 32]) begin
+          inner[8*i +: 8] = inner[8*i +: 8] | window[8*(INNER_OFFSETS[position] + i) +: 8];
         end
       end
     end
