@@ -193,6 +193,13 @@ never in front of a RAM pin channel. Centred on
 the middle band, the register files had split it in two and global routing
 overflowed over them; the layout runs record the trials.
 
+Each register file stands a fraction of a track off its pair's nominal place
+(less than 0.144 um), so that no M3 or M5 track crosses its pins. Its M4 pins
+are 24 nm wide at the pin edge and its M4 supply stripes end 24 nm further
+in, level with the pins' edges; a pin reached by a via from a track over it
+gets an M4 pad that comes within spacing of a stripe. Between the tracks the
+router reaches every pin along M4 from the channel.
+
 The egress ports keep their registers in regions along their own edges: the
 access port's at the west end of the middle band and the mesh port's at the
 east end, each 30 um wide. An output has the rest of the period after its

@@ -42,10 +42,64 @@ set placed 0
 # starts one step lower to stay inside the core.
 set track_step 0.048
 
-proc place_pair {west east x y width channel west_orient east_orient} {
+proc place_pair {west east x y width channel west_orient east_orient {align 0}} {
+  set east_x [expr {$x + $width + $channel}]
+  if {$align} {
+    set x [clear_pin_x $x $width $west_orient]
+    set east_x [clear_pin_x $east_x $width $east_orient]
+  }
   place_macro -macro_name $west -location [list $x $y] -orientation $west_orient
-  place_macro -macro_name $east -location [list [expr {$x + $width + $channel}] $y] -orientation $east_orient
+  place_macro -macro_name $east -location [list $east_x $y] -orientation $east_orient
   incr ::placed 2
+}
+
+# Keep register file pins between the vertical tracks
+# The register files' M4 pins are 24 nm wide at the pin edge, and their M4 supply stripes end 24 nm
+# further in, level with the pins' lower edges. Where an M3 or M5 track crosses a pin, the router
+# reaches it by a via whose M4 pad reaches past the pin towards the stripe: in run R23 the four files
+# so placed carried 1,165 of the 1,650 router markers and the LVS shorts between the supplies, and the
+# files whose pins fell between tracks were clean. Each file is moved by less than one common period
+# of the M3 and M5 tracks so that no M3 or M5 track crosses its pins, with the largest clearance.
+set pin_width_dbu 24
+proc track_grid {layer_name} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set xs [$grid getGridX]
+  return [list [lindex $xs 0] [expr {[lindex $xs 1] - [lindex $xs 0]}]]
+}
+proc clear_pin_x {x width orient} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set x_dbu [expr {round($x * $dbu)}]
+  # lower edge of the pins for a placement at x: the pins lie on the west edge in R0 and MX, on the
+  # east edge when mirrored about y
+  set pin_offset [expr {$orient in {MY R180} ? round($width * $dbu) - $::pin_width_dbu : 0}]
+  set best_shift {}
+  set best_clearance -1
+  for {set shift 0} {$shift < 144} {incr shift} {
+    set lo [expr {$x_dbu + $shift + $pin_offset}]
+    set hi [expr {$lo + $::pin_width_dbu}]
+    set clearance 1000000
+    foreach layer {M3 M5} {
+      lassign [track_grid $layer] origin pitch
+      # the last track at or below lo, and the first at or above hi
+      set below [expr {$origin + $pitch * int(floor(double($lo - $origin) / $pitch))}]
+      set above [expr {$origin + $pitch * int(ceil(double($hi - $origin) / $pitch))}]
+      if {$above - $below != $pitch} {
+        # a track crosses the pin
+        set clearance -1
+        break
+      }
+      set clearance [expr {min($clearance, $lo - $below, $above - $hi)}]
+    }
+    if {$clearance > $best_clearance} {
+      set best_clearance $clearance
+      set best_shift $shift
+    }
+  }
+  if {$best_clearance <= 0} {
+    error "macros: no place near x = $x keeps the register file pins clear of the M3 and M5 tracks"
+  }
+  return [expr {double($x_dbu + $best_shift) / $dbu}]
 }
 
 # Place the lane bands
@@ -101,7 +155,7 @@ foreach {west east lane gap_index} [list \
     $macro(m2a,2) $macro(m2a,3) 0 5] {
   set x [expr {[lindex $gap_centres($lane) $gap_index] - $regfile_pair / 2.0}]
   set y [expr {$lane == 1 ? $middle_y0 : $middle_y1 - $regfile_height}]
-  place_pair $west $east $x $y $regfile_width $regfile_channel MY R0
+  place_pair $west $east $x $y $regfile_width $regfile_channel MY R0 1
 }
 
 foreach inst [$block getInsts] {

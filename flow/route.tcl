@@ -14,7 +14,14 @@ global_route -congestion_report_file $build_dir/reports/11_route.congestion -gui
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+# Hold is repaired first, so that setup repair starts from the hold buffers and is not taken back for
+# the hold slack that it costs, and once more after it. In the layout with the register files between
+# tracks (run R24), setup repair followed by hold repair was taken back whole (RSZ-9930) and left -304 ps on
+# the global routes; hold, setup and hold left -147 ps (run R25).
 global_route -start_incremental
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
