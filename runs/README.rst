@@ -41,4 +41,8 @@ R20  ECO stage                   scratch  -41.9     n/a       +10.1  n/a        
 R21  detailed route, stopped     scratch  -257.2    -114,572  +7.9   14% of die  3,202   n/a         010-egress-port-regions-and-shift-hold.rst
 R22  final, sign-off groups      0f731d2  -35.7     -1,543    +8.7   0 unrouted  1,653   27,320 um2  010-egress-port-regions-and-shift-hold.rst
 R23  final, sign-off groups      70c3da7  -40.9     -1,577    +8.7   0 unrouted  1,622   27,321 um2  010-egress-port-regions-and-shift-hold.rst
+R24  final                       scratch  -105.0    -52,900   +9.6   0 unrouted  0       n/a         011-register-file-tracks-and-rtl-check.rst
+R25  final                       e01040b  -87.3     -16,543   +10.5  0 unrouted  0       n/a         011-register-file-tracks-and-rtl-check.rst
+R26  final                       scratch  -99.2     -14,808   +10.1  0 unrouted  0       n/a         011-register-file-tracks-and-rtl-check.rst
+R27  ECO stage, stopped          scratch  n/a       n/a       n/a    n/a         n/a     n/a         011-register-file-tracks-and-rtl-check.rst
 ===  ==========================  =======  ========  ========  =====  ==========  ======  ==========  ==========================================
