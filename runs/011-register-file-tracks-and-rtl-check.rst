@@ -54,7 +54,7 @@ R24       register files between tracks                                 detailed
                                                                         0 markers
 R25       R24, route stage repairs hold, setup, hold                    global routes -147 ps after
                                                                         repair (in a trial of the same
-                                                                        steps); detailed route 342
+                                                                        steps); detailed route 389
                                                                         markers, routed -132.8 ps; ECO
                                                                         stage 0 markers, final -87.3 ps,
                                                                         TNS -16.5 ns, hold +10.5 ps
@@ -68,7 +68,7 @@ R27       R25, ECO by ``repair_routed_timing``                           stopped
                                                                         the session's time
 ========  ============================================================  =================================
 
-R25's 342 markers after detailed routing were M6 shorts and end-of-line
+R25's 389 markers after detailed routing were M6 shorts and end-of-line
 spacing in the middle band near x = 240 to 260 um, where R23 also had them;
 the ECO stage's routing cleared them. In R24 the first detailed route had
 cleared them itself.
