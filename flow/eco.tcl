@@ -15,53 +15,63 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: routed setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
 
 if {$setup_slack < 0 || $hold_slack < 0} {
-  # Record every cell's master and place
-  array set before {}
-  foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-
+  report_failing_paths -format tsv -max_count 400 -file $build_dir/reports/12_eco.before.tsv
   # Repair on the routed design
-  # Slew and capacitance limits first: the routed wires of a few long nets put their loads over the
-  # library's 320 ps slew limit at sign-off (run R22).
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -skip_pin_swap
+  # repair_routed_timing repairs limits, setup and hold on the extracted wires, routes the touched nets
+  # again, extracts again and takes back any round that loses. The hold buffer is free for it alone.
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
+  repair_routed_timing -hold_margin $hold_margin -all_gains \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -verbose 1]
   set_dont_use $hold_cells
-  detailed_placement
   check_placement
 
-  # Unroute the touched nets
-  # A net whose cells were added, resized or moved loses its wires, and the incremental global route
-  # and the detailed route rebuild them. Wires of every other net stay as they are.
-  array set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        set touched([$net getName]) $net
+  # Mend the router's markers
+  # The repair's rounds route only round the cells that they change, and keep a round that gains
+  # even where its route left a few markers (run R28: 26 shorts and spacing markers on M6).
+  set markers [finish_route -verbose]
+  puts "eco: $markers router markers left after mending"
+  detailed_route -check_only -output_drc $build_dir/reports/12_eco.drc
+
+  # Route the nets at the markers again
+  # Where mending leaves markers, every signal net that one names loses its wires, and the
+  # incremental global route and the detailed route lay them anew beside the others.
+  if {$markers > 0} {
+    array set marked {}
+    set file [open $build_dir/reports/12_eco.drc]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^\s*srcs:} $line]} {
+        foreach {word name} [regexp -all -inline {net:(\S+)} $line] {
+          set marked($name) 1
+        }
       }
     }
-  }
-  foreach {name net} [array get touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    close $file
+    global_route -start_incremental
+    set unrouted 0
+    foreach name [array names marked] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: the marker's net $name is not in the design"
+      }
+      if {[$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+      }
     }
+    puts "eco: $unrouted nets at the markers unrouted"
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/12_eco.drc -verbose 1
   }
-  puts "eco: [array size touched] nets unrouted"
-  global_route -end_incremental
-  detailed_route -output_drc $build_dir/reports/12_eco.drc -verbose 1
 
   extract_parasitics -ext_model_file $rules -for_timing
   puts [format "eco: setup slack %.1f ps, hold slack %.1f ps after the ECO" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  report_failing_paths -format tsv -max_count 400 -file $build_dir/reports/12_eco.after.tsv
 }
 
 # Report the result
