@@ -1,6 +1,7 @@
 # Timing ECO on the routed design
 
 source flow/common.tcl
+source flow/reroute.tcl
 load_stage 11_route propagated
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set_thread_count $threads
@@ -28,45 +29,9 @@ if {$setup_slack < 0 || $hold_slack < 0} {
 
   # Mend the router's markers
   # The repair's rounds route only round the cells that they change, and keep a round that gains
-  # even where its route left a few markers (run R28: 26 shorts and spacing markers on M6).
-  set markers [finish_route -verbose]
-  puts "eco: $markers router markers left after mending"
-  detailed_route -check_only -output_drc $build_dir/reports/12_eco.drc
-
-  # Route the nets at the markers again
-  # Where mending leaves markers, every signal net that one names loses its wires, and the
-  # incremental global route and the detailed route lay them anew beside the others.
-  if {$markers > 0} {
-    array set marked {}
-    set file [open $build_dir/reports/12_eco.drc]
-    foreach line [split [read $file] "\n"] {
-      if {[regexp {^\s*srcs:} $line]} {
-        foreach {word name} [regexp -all -inline {net:(\S+)} $line] {
-          set marked($name) 1
-        }
-      }
-    }
-    close $file
-    global_route -start_incremental
-    set unrouted 0
-    foreach name [array names marked] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "eco: the marker's net $name is not in the design"
-      }
-      if {[$net isSpecial]} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unrouted
-      }
-    }
-    puts "eco: $unrouted nets at the markers unrouted"
-    global_route -end_incremental
-    detailed_route -output_drc $build_dir/reports/12_eco.drc -verbose 1
-  }
+  # even where its route left a few markers (run R28: 26 shorts and spacing markers on M6, which
+  # finish_route could not mend and a new route of their 40 nets cleared).
+  mend_markers $build_dir/reports/12_eco.drc
 
   extract_parasitics -ext_model_file $rules -for_timing
   puts [format "eco: setup slack %.1f ps, hold slack %.1f ps after the ECO" \

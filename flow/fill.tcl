@@ -1,7 +1,7 @@
 # Filler cells
 
 source flow/common.tcl
-load_stage 12_eco propagated
+load_stage 12_shift_eco propagated
 
 # Fill the rows
 # Every gap left after routing is filled, so the wells and implants run unbroken from tap to tap. The
