@@ -181,7 +181,11 @@ straps into the core's M6 straps 10.8 um apart. R34 widens those M5 straps
 to 0.312 um over the register files alone: the probe's worst drop fell to
 50.8 mV on the routed layout (the macro branch's clock leaf buffers next,
 at 48 mV), the route stage ended with no marker, and setup after the ECO
-was -67.8 ps against R31's -61.4 ps. Sign-off has not judged R34. A first
+was -67.8 ps against R31's -61.4 ps. ``signoff run --only ir`` on R34
+read 6.77% on VDD (47.4 mV at the same register file) and 7.41% on VSS
+(51.9 mV at a clock leaf buffer in the channel at (108.1, 116.6) um),
+against R31's 7.26% and 8.05%: a tenth less, far from 3%, for 6 ps of
+setup, so R34 is not in the flow. A first
 try that also put M6 straps 5.4 um apart in the register files' grid
 disconnected the core's M6 over them and read 293 mV at the tree stage; it
 was stopped in routing.
@@ -189,7 +193,9 @@ was stopped in routing.
 What was not done
 -----------------
 
-* R34's grid is not in the flow; sign-off's ir check has not read it.
+* R34's grid is not in the flow. Denser M6 over the register files and in
+  their channels, joined to the core's M6 rather than cutting it, was not
+  tried.
 * The clock tree was not changed; its cap and skew misses stand as above.
 * The enable paths of the realigners' clock gates were not changed; taking
   their enables from a register a cycle earlier would be an RTL change.
