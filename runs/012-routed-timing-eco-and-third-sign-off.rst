@@ -31,7 +31,7 @@ R31       commit 0256a98: R28, then ``finish_route`` (26 left) and a    0 router
                                                                         the flow's timing; whole
                                                                         sign-off below
 R32       R31 with ``set_effort high`` in the ECO stage                 the same figures as R31
-R33       commit 7ed5698: R31 and a shift-mode hold ECO                 shift hold -2.8 ps by the flow's
+R33       commit 7ed5698: R31 and a shift-mode hold ECO; whole sign-off                 shift hold -2.8 ps by the flow's
           (``12_shift_eco``)                                            timing, +10.1 ps after; 0
                                                                         markers; function setup -61.4 ps
 R34       R31's flow with 0.312 um M5 straps over the register files    route stage 0 markers (R31: 389);
@@ -134,6 +134,12 @@ slack,electrical`` read setup -54.8 ps at SS on the same 467 endpoints and
 every hold check met in both modes (worst +5.1 ps); electrical passed but for
 its stale pending row. ``--only lvs`` passed the same way (457 s); the same
 run's routing and drc checks were stopped in favour of a whole run on R33.
+
+A fourth whole run then judged R33 with the pending rows brought up to
+date (``-j 5 --record``, 2 h 1 min; ``runs/012-sign-off-report-excerpt-r33.txt``,
+and ``runs/signoff.csv`` now holds its figures). Its verdict line:
+``SIGNOFF OPEN mtf (not signed off): 26 passed; open: ir, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record``. Every check passes but slack (setup -54.8 ps at SS on 467
+endpoints, every hold check met) and ir (7.26% and 8.05%, as R31).
 
 The project's own checks on R31
 -------------------------------

@@ -50,6 +50,6 @@ R29  ECO stage                   scratch  -61.7     n/a       +10.1  n/a        
 R30  final                       scratch  -161.3    -10,190   +10.0  0 unrouted  0       n/a         012-routed-timing-eco-and-third-sign-off.rst
 R31  final, whole sign-off       0256a98  -54.8     -8,294    -4.6   0 unrouted  0       28,099 um2  012-routed-timing-eco-and-third-sign-off.rst
 R32  ECO stage                   scratch  -61.4     n/a       +10.1  n/a         0       n/a         012-routed-timing-eco-and-third-sign-off.rst
-R33  final, sign-off groups      7ed5698  -54.8     -8,294    +5.1   0 unrouted  0       n/a         012-routed-timing-eco-and-third-sign-off.rst
+R33  final, whole sign-off       7ed5698  -54.8     -8,294    +5.1   0 unrouted  0       28,100 um2  012-routed-timing-eco-and-third-sign-off.rst
 R34  final                       scratch  -67.8     n/a       +10.2  0 unrouted  0       n/a         012-routed-timing-eco-and-third-sign-off.rst
 ===  ==========================  =======  ========  ========  =====  ==========  ======  ==========  ==========================================
