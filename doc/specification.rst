@@ -157,11 +157,14 @@ Floorplan
 
 The macros take 43,820 um2: 28 of 16.72 by 84 um and 16 of 8.36 by 33.6 um.
 The outline is landscape at 1.3:1, and is fixed at RTL freeze from a
-starting utilization of 62% (cells and macros over the core). With the
-plan's 13,000 um2 of cells the core is near 346 by 266 um. The first
-synthesis replaced the cell figure: 18,972 um2 of cells and 43,820 um2 of
-macros at 62% give a core of 101,280 um2, which at 1.3:1 is 362.8 by 279.2
-um. Two 84 um bands with their halos leave a middle band of about 104 um.
+starting utilization of 62% (cells and macros over the core). At RTL freeze
+the design synthesized to 105,375 cells with 19,061 um2 of cell area, which
+replaced the plan's estimate of about 82,000 cells and 13,000 um2. With the
+macros that fixes the core at 1,035 rows of 6,720 sites, 362.88 by 279.45 um,
+and the die at 367.20 by 283.77 um (104,200 um2) with 2.16 um margins. The
+62% sizing gives 6,721 sites, but that die would exceed the specification's
+104,215 um2 by 0.7 um2, so the core is one site narrower. Two 84 um bands
+with their halos leave a middle band of about 104 um.
 
 Lane 0's 14 macros form a band along the north edge and lane 1's along the
 south edge, unrotated, in mirrored pairs whose pin edges face a shared

@@ -12,7 +12,7 @@ read_verilog $::env(NETLIST)
 link_design mtf
 read_sdc $sdc_file
 
-# Size the core from cells and macros
+# Measure cells and macros
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0
@@ -26,13 +26,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {int(ceil(sqrt($core_area / $core_aspect) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows of %d sites)" \
-  $cell_area $macro_area $core_width $core_height $rows $sites]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_rows * $row_height * $core_sites * $site_width)}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows of %d sites), starting utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $core_rows $core_sites [expr {100 * $start_utilization}]]
 
 # Check that both macro bands fit
 # Each band holds seven mirrored pairs of 256x128 macros and must leave a middle band for the datapath.
@@ -45,7 +43,7 @@ if {$band_width > $core_width || $middle_height < 60.0} {
     $band_width $middle_height $core_width $core_height]
 }
 
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin
 
 # Record the sizing for the floorplan check
 set record [open $build_dir/1_floorplan.sizes w]

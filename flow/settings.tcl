@@ -34,6 +34,13 @@ set core_utilization 0.62
 set core_aspect 1.3
 set core_margin 2.16
 
+# Frozen outline
+# Sized at RTL freeze from 19,061 um2 of cells and 43,820 um2 of macros at 62% and 1.3:1, which gave
+# 6,721 sites. One site less keeps the die within the specification's 104,215 um2, because 6,721 sites
+# and the margins come to 104,215.7 um2.
+set core_rows 1035
+set core_sites 6720
+
 # Macros
 # Pairs face their pin edges across a channel wide enough for the address and data drivers and the
 # hold buffers of 256 pins. The register files carry 210 pins on a 33.6 um edge, twice as dense, and

@@ -55,3 +55,8 @@ against = "mean"
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze: 62% starting utilization at 1.3:1 gives a die of 367.25 by 283.77 um
+[[goal]]
+figure = "die_area_um2"
+max = 104215
