@@ -18,7 +18,7 @@ EQ_LIBERTY = $(foreach vt,LVT SLVT,$(EQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_2
   $(EQ_LIB_DIR)/asap7sc7p5t_$(group).lib.gz)) \
   $(EQ_LIB_DIR)/fakeram_256x128.lib $(EQ_LIB_DIR)/fakeregfile_128x64.lib
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # Reference from the RTL, without scan_out
 $(EQ_DIR)/in/ref.v: $(EQ_RTL) tools/eqcheck.mk
@@ -72,7 +72,7 @@ endef
 # which makes folding the copies sound; then the folded netlist equal to the RTL. The checker
 # refuses inputs in its working folder and paths through links, so it runs in the real folder with
 # its inputs in in/. Only exit 0 is a proof: 2 means no answer, a time-out among them.
-eqcheck: $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/net.v $(EQ_DIR)/in/stages/hints.lec $(EQ_DIR)/job.yaml $(EQ_DIR)/cones.yaml
+equivalence: $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/net.v $(EQ_DIR)/in/stages/hints.lec $(EQ_DIR)/job.yaml $(EQ_DIR)/cones.yaml
 	@echo "eqcheck: proving the clock gate copies of $(EQ_DATABASE) equal to their originals"
 	@$(call eq_run,cones,the clock gate copies of $(EQ_STAGE) compute their originals' gated clocks)
 	@echo "eqcheck: proving $(EQ_DATABASE) equal to the RTL, scan_en held at 0, budget $(EQ_BUDGET) s"

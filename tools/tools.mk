@@ -7,6 +7,9 @@ THREADS ?= 8
 SYNTH = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 SYNTH_ENV = THREADS=$(THREADS)
 
+# Synthesis log lines that the build prints: the timing estimate and the register proof
+SYNTH_SUMMARY = FLOW-040|PROOF-001
+
 # Place and route: laypnr runs each flow/ script as OpenROAD would.
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 PNR_LOG = -log

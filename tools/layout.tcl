@@ -1,0 +1,35 @@
+# Layout tool commands of its own
+
+# The flow reaches the layout tool's own commands through these procedures only, so that another
+# tool can stand in by defining them anew.
+
+# align_routing_tracks: put the routing tracks on the cells' pin grid
+proc align_routing_tracks {} {
+  align_tracks
+}
+
+# repair_routed_setup_and_hold HOLD_MARGIN RULES: repair slew, load, setup and hold on the extracted
+# wires in rounds, route the touched nets again, and take back any round that loses
+proc repair_routed_setup_and_hold {hold_margin rules} {
+  repair_routed_timing -hold_margin $hold_margin -all_gains \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -verbose 1]
+}
+
+# repair_routed_hold HOLD_MARGIN RULES: as above, for hold alone
+proc repair_routed_hold {hold_margin rules} {
+  repair_routed_timing -hold_margin $hold_margin -skip_design \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -verbose 1]
+}
+
+# write_failing_paths FILE COUNT: the worst failing ends by register, with the shares of logic,
+# buffers, wire and skew on each path, as a table
+proc write_failing_paths {file count} {
+  report_failing_paths -format tsv -max_count $count -file $file
+}
+
+# mend_router_markers: mend the router's markers in place; returns the markers left
+proc mend_router_markers {} {
+  return [finish_route -verbose]
+}
