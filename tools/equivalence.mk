@@ -21,7 +21,7 @@ EQ_LIBERTY = $(foreach vt,LVT SLVT,$(EQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_2
 .PHONY: equivalence
 
 # Reference from the RTL, without scan_out
-$(EQ_DIR)/in/ref.v: $(EQ_RTL) tools/eqcheck.mk
+$(EQ_DIR)/in/ref.v: $(EQ_RTL) tools/equivalence.mk
 	@mkdir -p $(@D) $(EQ_DIR)/out
 	@echo "eqcheck: writing the reference from $(words $(EQ_RTL)) RTL files"
 	@gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out --threads $(EQ_THREADS) \
@@ -46,12 +46,12 @@ $(EQ_DIR)/in/stages/hints.lec: $(EQ_DATABASE)
 	@rm -rf $(EQ_DIR)/in/stages
 	@cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 
-$(EQ_DIR)/job.yaml: tools/eqcheck_job.yaml tools/eqcheck.mk
+$(EQ_DIR)/job.yaml: tools/eqcheck_job.yaml tools/equivalence.mk
 	@mkdir -p $(@D)
 	@liberty=$$(printf "'%s', " $(EQ_LIBERTY)); \
 	  sed -e "s|@LIBERTY@|$${liberty%, }|" -e "s|@BUDGET@|$(EQ_BUDGET)|" -e "s|@THREADS@|$(EQ_THREADS)|" $< > $@
 
-$(EQ_DIR)/cones.yaml: tools/eqcheck_cones.yaml tools/eqcheck.mk
+$(EQ_DIR)/cones.yaml: tools/eqcheck_cones.yaml tools/equivalence.mk
 	@mkdir -p $(@D)
 	@liberty=$$(printf "'%s', " $(EQ_LIBERTY)); \
 	  sed -e "s|@LIBERTY@|$${liberty%, }|" -e "s|@THREADS@|$(EQ_THREADS)|" $< > $@
