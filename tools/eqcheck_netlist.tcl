@@ -26,7 +26,7 @@ puts "eqcheck_netlist: $removed scan outputs removed"
 # combinational cones before the pins of the originals and of the copies are written as two
 # netlists (EQ_CONES_GOLDEN, EQ_CONES_CANDIDATE) with one output for each pin of each copy, and
 # inputs at the nets of registers, latches, macros and ports; eqcheck then proves them equal
-# (tools/eqcheck.mk). Here the copy's registers take the original's gated clock, and the copy goes.
+# (tools/equivalence.mk). Here the copy's registers take the original's gated clock, and the copy goes.
 # The rest of the netlist is checked as routed.
 
 # The function name of a cell: its master without drive strength and library suffix
