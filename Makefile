@@ -7,7 +7,7 @@ RTL_DIR ?= rtl
 RTL_FILES := $(RTL_DIR)/mtf_pkg.sv $(filter-out $(RTL_DIR)/mtf_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC_FILES := constraints/mtf_func.sdc constraints/mtf_shift.sdc constraints/mtf_boundary.sdc
 FLOW_SDC := constraints/mtf_func.sdc
-FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk
+FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk tools/layout.tcl
 
 include tools/tools.mk
 
@@ -33,7 +33,7 @@ $(SYNTH_DIR)/inputs: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/mtf_clock_g
 $(SYNTH_DIR)/mtf.v: $(SYNTH_DIR)/inputs
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_ENV) $(SYNTH) $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
-	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+	@grep -E "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log
 
 synth: $(SYNTH_DIR)/mtf.v
 
@@ -80,7 +80,7 @@ clean:
 include flow/backend.mk
 
 # Simulations and equivalence
-include tools/simulation.mk tools/eqcheck.mk
+include tools/simulation.mk tools/equivalence.mk
 
 # Continuous integration
 # The test command of the README: the sign-off checks that need only the sources (with mutants and
@@ -104,6 +104,6 @@ ci-flow:
 	  early=$$!; $(MAKE) route THREADS=$(CI_ROUTE_THREADS); route=$$?; wait $$early; status=$$?; tail -3 build/signoff-early.log; \
 	  test $$route -eq 0 -a $$status -eq 0
 	$(MAKE) route-check
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) scan_shift
 	$(MAKE) reset_xcheck

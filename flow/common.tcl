@@ -1,6 +1,7 @@
 # Stage set-up
 
 source flow/settings.tcl
+source tools/layout.tcl
 set build_dir $::env(BUILD_DIR)
 set sdc_file $::env(SDC_FILE)
 

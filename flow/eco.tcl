@@ -16,27 +16,25 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: routed setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
 
 if {$setup_slack < 0 || $hold_slack < 0} {
-  report_failing_paths -format tsv -max_count 400 -file $build_dir/reports/12_eco.before.tsv
+  write_failing_paths $build_dir/reports/12_eco.before.tsv 400
   # Repair on the routed design
-  # repair_routed_timing repairs limits, setup and hold on the extracted wires, routes the touched nets
-  # again, extracts again and takes back any round that loses. The hold buffer is free for it alone.
+  # The repair mends limits, setup and hold on the extracted wires, routes the touched nets again,
+  # extracts again and takes back any round that loses. The hold buffer is free for it alone.
   unset_dont_use $hold_cells
-  repair_routed_timing -hold_margin $hold_margin -all_gains \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args [list -verbose 1]
+  repair_routed_setup_and_hold $hold_margin $rules
   set_dont_use $hold_cells
   check_placement
 
   # Mend the router's markers
   # The repair's rounds route only round the cells that they change, and keep a round that gains
   # even where its route left a few markers (run R28: 26 shorts and spacing markers on M6, which
-  # finish_route could not mend and a new route of their 40 nets cleared).
+  # the router could not mend in place and a new route of their 40 nets cleared).
   mend_markers $build_dir/reports/12_eco.drc
 
   extract_parasitics -ext_model_file $rules -for_timing
   puts [format "eco: setup slack %.1f ps, hold slack %.1f ps after the ECO" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  report_failing_paths -format tsv -max_count 400 -file $build_dir/reports/12_eco.after.tsv
+  write_failing_paths $build_dir/reports/12_eco.after.tsv 400
 }
 
 # Report the result

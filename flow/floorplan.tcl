@@ -70,6 +70,6 @@ foreach {layer x_offset x_pitch y_offset y_pitch} {
 foreach y_offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
   make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $y_offset -y_pitch 0.270
 }
-align_tracks
+align_routing_tracks
 
 save_stage 1_floorplan

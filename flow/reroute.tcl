@@ -1,11 +1,11 @@
 # Mending router markers after an ECO
 
-# mend_markers REPORT: finish_route mends what it can; where markers remain, every signal net that one
+# mend_markers REPORT: the router mends what it can in place; where markers remain, every signal net that one
 # names loses its wires, and the incremental global route and the detailed route lay them anew beside
 # the others. The detailed route's report of what is left goes to REPORT. Returns the markers left.
 proc mend_markers {report} {
   set block [ord::get_db_block]
-  set markers [finish_route -verbose]
+  set markers [mend_router_markers]
   puts "mend: $markers router markers left after mending"
   detailed_route -check_only -output_drc $report
   if {$markers == 0} {

@@ -23,9 +23,7 @@ puts [format "shift_eco: hold slack %.1f ps in shift on the routed wires" $hold_
 # Setup in shift has a 5 ns period and needs nothing, so the repair's rounds mend hold alone.
 if {$hold_slack < $hold_margin} {
   unset_dont_use $hold_cells
-  repair_routed_timing -hold_margin $hold_margin -skip_design \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args [list -verbose 1]
+  repair_routed_hold $hold_margin $rules
   set_dont_use $hold_cells
   check_placement
   mend_markers $build_dir/reports/12_shift_eco.drc

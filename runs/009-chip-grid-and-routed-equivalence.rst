@@ -39,14 +39,14 @@ logic, or to widen the channels; neither was tried.
 Routed equivalence
 ------------------
 
-eqcheck of the routed stage had ended inconclusive (45,919 registers without
+The equivalence check of the routed stage had ended inconclusive (45,919 registers without
 partner). The placed netlist proved in 56 s and the tree stage's did not, and
 a copy of the routed netlist with the 1,141 clock gate copies merged by hand
 into their originals proved in about two minutes, so the copies were the
 only obstacle; ``cloned_gates: allow`` and ``clock_gates: as_enables`` did
-not help. ``tools/eqcheck_netlist.tcl`` now writes the combinational cones
+not help. The netlist script in ``tools/`` now writes the combinational cones
 before each copy's enable, test enable and clock pins and before its
-original's as two netlists, which eqcheck proves equal first, and then folds
+original's as two netlists, which the checker proves equal first, and then folds
 the copies. Comparing the cones by structure alone had left 57 copies whose
 enables repair had rebuilt differently; the proof takes them all. On R10's
 ECO stage the cone proof took 1 s (3,423 pins, 1,589 and 3,410 cells) and
@@ -120,6 +120,6 @@ CI
 1,793 s: the sign-off checks of the sources, the flow to detailed routing
 (2,375 router markers and -148.1 ps of route-stage setup, both listed in
 ``signoff/pending``), the floorplan and scan check, the early sign-off on
-the placed layout, eqcheck of the routed stage (cones 1 s, folded netlist
+the placed layout, equivalence of the routed stage (cones 1 s, folded netlist
 62 s), the scan shift through the 24 routed chains (65 s) and the
 four-state reset check (1,868 checks, none unknown).

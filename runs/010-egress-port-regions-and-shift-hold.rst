@@ -78,7 +78,7 @@ Trials that were not kept
   (``-spread_off_track``): the same counts as R12 at every iteration, 2,375
   at the end.
 * R20 priced a percent of the period at ten percent of area in the ECO
-  stage (``set_opt_config -area_per_period 10``): -41.9 ps and 1,599
+  stage (area priced at 10 in the repair's settings): -41.9 ps and 1,599
   markers against -43.3 ps and 1,653; the repair still stopped after 53
   resized cells. Not kept.
 * R21 put the M7 straps every 10.8 um instead of 21.6 um to feed the middle
@@ -119,7 +119,7 @@ The rtl check
 front end: Yosys reading the RTL with read_slang, flattening it and mapping
 its memories grew past 45 GB of the machine's 47 GB in ten minutes and was
 stopped before it compared anything. The check is listed as a tool item;
-eqcheck's proof of the routed netlist against the RTL stands in, and it
+The equivalence checker's proof of the routed netlist against the RTL stands in, and it
 passed on R22's ECO stage in 90 s.
 
 Results on R22
@@ -182,7 +182,7 @@ CI
 mutants; lock is not applicable without the locked limits beside the
 clone), the flow through detailed routing with the same 2,091 markers and
 -104.1 ps as R23, the floorplan and scan check, the routed layout check,
-eqcheck of the routed netlist (cones 1 s, folded netlist 29 s), the scan
+equivalence of the routed netlist (cones 1 s, folded netlist 29 s), the scan
 shift of the 24 routed chains and the four-state reset check. The early
 sign-off on R23's placed layout passed lock, placement, exceptions,
 constrained and sdc.

@@ -12,25 +12,25 @@ Runs
 ========  ============================================================  =================================
 Run       Change                                                        Result
 ========  ============================================================  =================================
-R28       R25's routed database, ECO by ``repair_routed_timing``        -87.1 ps on the routed wires to
-          ``-all_gains``, hold buffer freed                             -61.5 ps (TNS -13.1 ns, hold
+R28       R25's routed database, ECO by the routed-wire repair          -87.1 ps on the routed wires to
+          on every gain, hold buffer freed                              -61.5 ps (TNS -13.1 ns, hold
                                                                         +10.1 ps); 26 router markers
                                                                         left on M6
-R29       R28 with ``repair_clock_tree -max_skew 50`` first             its one round was taken back
+R29       R28 with a repair of the routed tree to 50 ps first           its one round was taken back
                                                                         (skew 110.0 to 108.9 ps for
                                                                         setup -99.5 ps, hold -12.6 ps);
                                                                         then -61.7 ps as R28
-R30       flow with ``set_opt_config -area_per_period 20                tree stage TNS -375 ps (R25:
-          -close_reachable 1`` from the repair stage                    -3,328) at the same worst slack;
+R30       flow with area priced at 20 and reachable ends closed         tree stage TNS -375 ps (R25:
+          in the repair's settings from the repair stage                -3,328) at the same worst slack;
                                                                         routed -183.6 ps (R25: -132.8);
                                                                         after the R31 ECO -161.3 ps, on
                                                                         lane 0's SRAM write data (542 ps
                                                                         of wire); not adopted
-R31       commit 0256a98: R28, then ``finish_route`` (26 left) and a    0 router markers; setup -61.4 ps,
+R31       commit 0256a98: R28, then marker mending (26 left) and a      0 router markers; setup -61.4 ps,
           new route of the 40 nets that the markers name                TNS -13.1 ns, hold +10.1 ps by
                                                                         the flow's timing; whole
                                                                         sign-off below
-R32       R31 with ``set_effort high`` in the ECO stage                 the same figures as R31
+R32       R31 with the high repair effort in the ECO stage              the same figures as R31
 R33       commit 7ed5698: R31 and a shift-mode hold ECO; whole sign-off                 shift hold -2.8 ps by the flow's
           (``12_shift_eco``)                                            timing, +10.1 ps after; 0
                                                                         markers; function setup -61.4 ps
@@ -48,17 +48,17 @@ The ECO stage
 -------------
 
 R25's ECO stage repaired by sizing on the routed wires and gained nothing.
-``repair_routed_timing`` extracts the routed wires, repairs in rounds, routes
+The routed-wire repair extracts the routed wires, repairs in rounds, routes
 round the changed cells, extracts again and takes back a round that loses.
 On R25 its second round gave most of the gain (-87.2 to -61.7 ps); rounds 3,
 7, 8 and 9 were taken back. It keeps a round whose route left a few markers,
 and R28 ended with 26 shorts and end-of-line markers on M6 near
-(176 to 189, 76 to 86) um and (249, 125) um. ``finish_route`` could not mend
+(176 to 189, 76 to 86) um and (249, 125) um. The router's marker mending could not mend
 them; removing the wires of the 40 nets that they name and routing those
 again (incremental global route, detailed route) left none. Both steps are
 in ``flow/reroute.tcl``.
 
-The worst ends after the ECO, from ``report_failing_paths`` on R31: the
+The worst ends after the ECO, from the failing-path table on R31: the
 enables of the mesh-to-access realigner's and head FIFO's clock gate copies,
 launched by the realigner's FIFO read pointer. On the worst, the gate's clock
 arrives 128.8 ps before the pointer's, the gate's setup takes 90.9 ps, the
@@ -73,7 +73,7 @@ register port's response path into the read data register, which the tester
 clocks as one domain with ``clk``. The function ECO's changes had eaten the
 margin that the shift hold stage left after the tree. The new stage
 ``12_shift_eco`` reads the ECO stage under the shift constraints and repairs
-hold to the 10 ps margin with ``repair_routed_timing``: -2.8 ps by the flow's
+hold to the 10 ps margin with the routed-wire repair: -2.8 ps by the flow's
 timing before, +10.1 ps after, no marker (R33).
 
 Whole sign-off on R31
@@ -154,7 +154,7 @@ The project's own checks on R31
   about 100 um (the access parser's FIFO entries, lane 1's stage 4 carry).
 * ``make cell-shares``: hold buffers 5.38% of cell area, SLVT 19.52% of
   instances, 71.2% of the core.
-* ``make eqcheck EQ_STAGE=12_eco``: the ECO stage's netlist, with its clock
+* ``make equivalence EQ_STAGE=12_eco``: the ECO stage's netlist, with its clock
   gate copies folded, is equal to the RTL (46 s).
 
 Static IR drop: where it arises
