@@ -78,6 +78,7 @@ clean:
 
 # Clock tree, routing and hand-off views
 include flow/backend.mk
+include flow/risks.mk
 
 # Simulations and equivalence
 include tools/simulation.mk tools/eqcheck.mk
