@@ -2,8 +2,12 @@ Whimbrel-MTF integration notes
 ==============================
 
 The chip holds four copies of ``mtf``, one for each mesh uplink. Each copy is
-a hardened block with its own GDS, LEF, Liberty views at the slow, typical
-and fast corners, netlist, SPEF and SDC, all built by ``make handoff``.
+a hardened block of 367.25 by 283.77 um in the ASAP7 kit, delivered as GDS,
+LEF abstract, Liberty models at the slow and fast corners, routed netlist,
+SPEF at both corners and SDC, all built by ``make handoff``. The block is
+not signed off yet (see the last section). Figures below name the run that
+made them. They come from run R33 (commit 7ed5698) and will be replaced by
+those of the release run.
 
 Placing the block
 -----------------
@@ -11,43 +15,153 @@ Placing the block
 The block is landscape at 1.3:1. The access ports are on the west edge,
 where the switch fabric abuts, and the mesh ports on the east edge, toward
 the uplink MACs across the channel. The clocks, resets, register port and
-test pins enter on the south edge, in the channel of the south macro band.
-Signals use M1 to M7 inside the block. Route over it on M8 and M9 only.
+test pins enter on the south edge. Edge pins are on M4 and M6 (west and
+east) and on M5 and M7 (south).
 
-The block's supply pins are on M9, on the chip grid's pitch. Join the chip
-grid to them strap by strap. The block's static drop budget is its share of
-the chip's limit, because the drop across the chip grid adds to the block's
-own.
+The abstract blocks every metal layer over the whole outline, M8 and M9
+included, because the block's own grid carries the chip grid's straps on
+both. Route chip signals around the block, not over it.
+
+The tables below are generated from the abstract and list each port with
+its edge, layers and the span of its pins along the edge.
+
+.. include:: pin_map.rst
+
+Power
+-----
+
+The block draws about 0.42 W (417 mW in the sign-off power check of R33,
+an estimate because the macro power is assumed). Its supply pins are the M9
+straps above, one VDD and one VSS strap every 5.4 um, and its static drop
+was judged with the chip feeding them from a bump array. Your bump array
+must feed the block in the same way, or better:
+
+* one VDD bump in every 86.4 um square, the first centred on the crossing of
+  the first VDD M9 and M8 straps at (8.86, 8.86) um, which gives 20 VDD
+  bumps inside the outline;
+* one VSS bump offset by about half a square in both directions, on the
+  nearest VSS straps, which gives 12 VSS bumps inside the outline;
+* a 16 um square pad under each bump that meets every M9 strap of its own
+  rail below it.
+
+The bump centres are listed in the specification (Clock tree, power and
+timing), and ``scripts/power_sources.py`` derives them from the grid.
+
+The block's budget for static drop is 3% of the supply on each rail,
+counted from those pads to the cells. The drop of your package, bumps and
+any grid above the pads adds to it, so your own budget is the chip's limit
+less the block's 3%. Run R33 measures 7.26% on VDD and 8.05% on VSS, so
+until that is closed you must plan with the measured figures. Both rest on
+the assumed macro power and are estimates.
 
 Clocks and resets
 -----------------
 
 Drive ``clk`` at 680 ps and ``mgmt_clk`` at 4 ns, with no phase relation
-between them. The block's tree puts every flop and macro clock pin between
-320 and 380 ps after its clock pin, with the port registers in the same
-window. Balance the neighbours to the same insertion, because the port
-budgets (240 ps on the access side, 340 ps on the mesh side) count from the
-mean arrival at the port registers.
+between them. Both are modelled as driven by a ``BUFx8_ASAP7_75t_L`` leaf
+buffer of the chip tree, so do not drive them more weakly.
 
-``rst_n`` and ``mgmt_rst_n`` are asynchronous and active low, and each is
-synchronized inside the block. Hold each low for at least 8 cycles of its
-own clock. After ``rst_n`` rises, wait for ``STATUS.core_ready`` before you
+Inside the block every flop and macro clock pin is meant to sit at most
+380 ps after its clock pin, and the port registers between 320 and 380 ps.
+Every port budget counts from the mean clock arrival at the port registers.
+Balance each neighbour's port registers to that arrival.
+
+==============  ===================  =================  ==================
+Clock           Port registers (ps)  Mean arrival (ps)  Run
+==============  ===================  =================  ==================
+``clk``         336.6 to 364.7       349.4              R33, SS
+``mgmt_clk``    334.7 to 341.3       337.9              R33, SS
+==============  ===================  =================  ==================
+
+The external delay of each port group is the part of the period that your
+logic may use outside the block, in each direction. The block takes the
+rest. The minimum delays are 0, so an input must not change before the
+clock edge at the port registers.
+
+==========  =====  ============  ==============  ==============  ================  ==========
+Ports       Edge   Clock         External delay  Block's share   Input driver      Output load
+==========  =====  ============  ==============  ==============  ================  ==========
+``acc_*``   west   ``clk``       240 ps          440 ps          ``BUFx4``         3 fF
+``mesh_*``  east   ``clk``       340 ps          340 ps          ``BUFx8``         8 fF
+``reg_*``   south  ``mgmt_clk``  1.8 ns          2.2 ns          ``BUFx4``         5 fF
+==========  =====  ============  ==============  ==============  ================  ==========
+
+The input driver and output load are the ones the block was timed with.
+A weaker driver or a larger load than listed takes time from the block's
+share.
+
+``rst_n`` and ``mgmt_rst_n`` are active low and may fall at any time. Each
+enters and leaves the block through a three-stage synchronizer in its own
+domain. Hold
+``rst_n`` low for at least 8 cycles of ``clk`` and ``mgmt_rst_n`` for at
+least 8 cycles of ``mgmt_clk``. The block is ready within 300 cycles of
+``clk`` after ``rst_n`` rises. Wait for ``STATUS.core_ready`` before you
 write the tables, or let the register port hold the request, which it does.
-
-Test
-----
-
-In ``shift`` drive ``test_mode`` and ``scan_en`` to 1 and both clocks at 200
-MHz, in phase. The 24 chains run from ``scan_in[i]`` to ``scan_out[i]`` and
-are balanced within one flop. ``test_mode`` bypasses the reset synchronizers,
-so that the reset pins control the resets directly while testing.
+A reset of one domain leaves the other alone (interface guide, Resets).
 
 Neighbours
 ----------
 
-After each core reset the block sends one abort beat on ``acc_out`` and on
-``mesh_out`` (interface guide, Resets). The fabric and the uplink MAC must
-drop that beat together with any frame that they have open. Both must also
-drop a frame whose last beat has ``tuser`` bit 31 set. The fabric must put
-the client's VLAN, not the outer frame's, in ``acc_in_tuser`` for CAPWAP
-frames from an AP.
+The fabric and the uplink MAC must follow the stream rules of the
+interface guide. Three of them are easy to miss at chip level:
+
+* After each core reset the block sends one abort beat on ``acc_out`` and on
+  ``mesh_out``. The receiver must drop that beat together with any frame
+  that it has open (Resets).
+* A frame whose last beat has ``tuser`` bit 31 set is bad, and the receiver
+  must drop it (Egress side band).
+* The fabric must fill ``acc_in_tuser`` on the first beat as the guide
+  describes, with the client's VLAN rather than the outer frame's for
+  CAPWAP frames from an AP, and the reserved bits at 0 (Access ingress side
+  band). ``mesh_in_tuser`` is not read.
+
+Each ingress drops the beats up to and including its first ``tlast`` after
+a core reset, so a frame that a neighbour had started before the reset is
+lost.
+
+Test
+----
+
+The block has 24 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,768
+or 1,769 flops each in R33's routed netlist. To shift, drive ``test_mode``
+and ``scan_en`` to 1 and both clocks at 200 MHz, in phase, from the tester.
+In shift every port has 2 ns of the 5 ns period outside the block.
+``test_mode`` bypasses the reset synchronizers, so the reset pins control
+the resets directly while testing. A chain that passes from ``mgmt_clk``
+flops to ``clk`` flops does so through a lockup latch. In functional use
+tie ``test_mode`` and ``scan_en`` to 0, as sign-off does.
+
+Estimates in the views
+----------------------
+
+Every macro in the block is an abstract with a typical view only, which the
+timing uses at both corners with a 10% derate. The following rest on that
+model and are estimates:
+
+* the Liberty models and every internal slack figure of the block;
+* the power figure and the static drop, which assume 3 mW for each
+  256x128 macro and 1.5 mW for each 128x64 at full load.
+
+The LEF, netlist and SPEF do not depend on the macro model. The GDS holds
+each macro as an empty cell, because the kit's memories are abstracts, so
+the memories' own layouts must be merged in before it is complete.
+
+What is not signed off
+----------------------
+
+Sign-off of R33 ends ``SIGNOFF OPEN``: 26 checks pass, and setup and static
+IR drop stay open. The project's own clock report adds the insertion cap and
+the skew. Each item stands in ``signoff/pending``.
+
+=======================================  ==========  ====================================  ======
+Item                                     Target      Measured                              Run
+=======================================  ==========  ====================================  ======
+setup at SS, functional mode             0 ps        -54.8 ps, 467 endpoints               R33
+static IR drop, VDD and VSS              3%          7.26% and 8.05% (estimates)           R33
+clock insertion, flops and macro pins    380 ps      417.1 ps, 138 sinks above 380 ps      R33
+skew over flops and macro clock pins     60 ps       108.2 ps                              R33
+=======================================  ==========  ====================================  ======
+
+Hold is met at every corner in both modes (worst +5.1 ps, R33), and the
+port registers lie inside their window. The known risks of the design,
+measured on R33, are in the specification (Known risks).
