@@ -628,7 +628,75 @@
     $display("BENCH fragment: %0d packets reassembled from %0d frames on acc_out",
              fragment_originals.num(), captured_acc.size());
     loopback = 0;
+
+    // time the pieces of one frame on mesh_out
+    $display("BENCH fragment: idle cycles inside and between the pieces of one frame");
+    piece_gaps("fd", 1500);
+    piece_gaps("fd", 2000);
+    piece_gaps("fd6", 1500);
+    piece_gaps("fd6", 2030);
     check_counters('{1, 7, 8, 9});
+  endtask
+
+  // Send one split frame alone and count the idle cycles on mesh_out while its pieces leave. With
+  // mesh_out ready, each piece leaves at a beat a cycle, and at most four idle cycles separate it
+  // from the next.
+  task piece_gaps(string destination, int total_length);
+    bytes_t frame;
+    int peer;
+    int expected;
+    int widest;
+    int stalled;
+    peer = clients[destination].peer;
+    expected = expected_pieces(peer, total_length);
+    frame = ethernet(clients[destination].mac, random_mac(), 0, 0, 16'h0800, inner_ipv4(random, total_length));
+
+    // Hold mesh_out until the frame is in, because its first piece would otherwise leave before
+    // the bench can predict it.
+    captured_mesh.delete();
+    capture_mesh = 1;
+    mesh_sink.blocked = 1;
+    acc_source.send(frame, access_tuser(frame.size(), clients[destination].vlan));
+    while (acc_source.backlog() > 0) begin
+      @(posedge control.clk);
+    end
+    cycles(2);
+    mesh_sink.blocked = 0;
+    drain();
+    capture_mesh = 0;
+    if (captured_mesh.size() != expected) begin
+      bench_fail($sformatf("fragment: a packet of %0d bytes toward peer %0d left in %0d pieces, expected %0d",
+                           total_length, peer, captured_mesh.size(), expected));
+      return;
+    end
+
+    // count idle cycles inside and between pieces
+    widest = 0;
+    stalled = 0;
+    foreach (captured_mesh[i]) begin
+      int beats;
+      int idle;
+      beats = (captured_mesh[i].data.size() + 31) / 32;
+      idle = cycles_between(captured_mesh[i].first_time, captured_mesh[i].last_time) + 1 - beats;
+      if (idle > 0) begin
+        stalled++;
+        bench_fail($sformatf("fragment: piece %0d of %0d toward peer %0d took %0d cycles for %0d beats",
+                             i + 1, expected, peer, beats + idle, beats));
+      end
+      if (i == 0) begin
+        continue;
+      end
+      idle = cycles_between(captured_mesh[i - 1].last_time, captured_mesh[i].first_time) - 1;
+      if (idle > 4) begin
+        bench_fail($sformatf("fragment: %0d idle cycles on mesh_out before piece %0d of %0d toward peer %0d",
+                             idle, i + 1, expected, peer));
+      end
+      if (idle > widest) begin
+        widest = idle;
+      end
+    end
+    $display("BENCH fragment: %0d pieces toward peer %0d, %0d with an idle cycle inside, at most %0d idle cycles between two",
+             expected, peer, stalled, widest);
   endtask
 
   //--------------------------------------------------------------------------------------------
