@@ -76,14 +76,38 @@ handoff: gds views
 	@ls -l $(BUILD)/final.gds $(VIEW_DIR)/mtf.lef $(VIEW_DIR)/mtf_slow.lib $(VIEW_DIR)/mtf_fast.lib \
 	  $(BUILD)/final.v $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(BUILD)/final.sdc
 
+# Run and commit
+# RUN names the run whose final database is in the build folder. COMMIT is the commit of the scripts
+# that write the reports.
+RUN ?= R33
+COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- 2>/dev/null || echo ', uncommitted changes')
+
 # Clock report
 # The routed block is judged with its extracted parasitics at both corners. Placement estimates in
 # OpenROAD price long clock wires by set_wire_rc and read 25 to 40 ps late, so the tree stage is not
-# judged here and prints its own figures instead.
-clock-report: $(BUILD)/final.def
-	@mkdir -p $(REPORT_DIR)
-	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_slow.spef CORNER=slow REPORT=$(REPORT_DIR)/clock_slow.tsv $(CHECKER) scripts/clock_report.tcl
-	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_fast.spef CORNER=fast REPORT=$(REPORT_DIR)/clock_fast.tsv $(CHECKER) scripts/clock_report.tcl
+# judged here and prints its own figures instead. Both corners run even when the first misses a
+# target. The report file is written whenever both corners are read in full, and the target then
+# fails on any missed target.
+CLOCK_DEF ?= $(BUILD)/final.def
+CLOCK_REPORT_DIR ?= $(REPORT_DIR)
+CLOCK_REPORT := $(CLOCK_REPORT_DIR)/clock_report.txt
+
+$(CLOCK_REPORT): $(CLOCK_DEF) $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef scripts/clock_report.tcl scripts/clock_sheet.tcl
+	@mkdir -p $(@D)
+	@rm -f $@ $(@D)/clock_slow.tsv $(@D)/clock_slow.summary $(@D)/clock_fast.tsv $(@D)/clock_fast.summary
+	@for corner in slow fast; do \
+	  echo "clock-report: $$corner corner, log in $(@D)/clock_$$corner.log"; \
+	  DEF=$(CLOCK_DEF) SPEF=$(BUILD)/final_$$corner.spef CORNER=$$corner REPORT=$(@D)/clock_$$corner.tsv \
+	    SUMMARY=$(@D)/clock_$$corner.summary $(CHECKER) scripts/clock_report.tcl > $(@D)/clock_$$corner.log 2>&1; \
+	  echo "clock-report: $$corner corner exit $$?"; \
+	  grep "^clock:" $(@D)/clock_$$corner.log | grep -v "^clock: macro"; \
+	done
+	@tclsh scripts/clock_sheet.tcl $@ $(RUN) "$(COMMIT)" $(CLOCK_DEF) $(@D)
+
+clock-report: $(CLOCK_REPORT)
+	@sed -n '3,/^Every sink/p' $< | sed '$$d'
+	@grep -q "^Result PASS" $< || { echo "clock-report: FAIL, targets missed (every sink in $<)"; exit 1; }
+	@echo "clock-report: PASS (every sink in $<)"
 
 # Cell shares
 cell-shares: $(BUILD)/final.def

@@ -6,6 +6,7 @@ set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constrai
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set spef_file [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 set table_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : ""}]
+set summary_file [expr {[info exists ::env(SUMMARY)] ? $::env(SUMMARY) : ""}]
 
 # Limits, in ps at the slow corner
 set insertion_cap 380.0
@@ -15,6 +16,8 @@ set skew_limit 60.0
 set port_patterns {acc_* mesh_* reg_*}
 set failures 0
 
+set summary_rows {}
+
 proc verdict {ok text} {
   if {$ok} {
     puts "clock: ok   $text"
@@ -22,6 +25,7 @@ proc verdict {ok text} {
     puts "clock: FAIL $text"
     incr ::failures
   }
+  lappend ::summary_rows [join [list verdict $::corner [expr {$ok ? "ok" : "FAIL"}] $text] "\t"]
 }
 
 # Read the layout
@@ -110,6 +114,17 @@ if {![array size latency]} {
 }
 puts "clock: [array size latency] sinks found"
 
+# Check that every clock reaches its sinks
+# A clock net cut in the layout leaves its registers without a clock, so they drop out of the lists
+# above instead of failing there.
+set reached [lsort -unique [lmap name [array names domain] {set domain($name)}]]
+foreach clock [all_clocks] {
+  if {[get_name $clock] ni $reached} {
+    puts "clock: FAIL no sinks of [get_name $clock] found"
+    exit 1
+  }
+}
+
 # Mark the port registers
 # A port register is the first register that a data input reaches, or the last one before a data
 # output, through any logic between them.
@@ -177,6 +192,7 @@ puts "clock: [array size port_register] port registers found"
 proc summary {label names} {
   if {![llength $names]} {
     puts [format "clock: %-28s %6d" $label 0]
+    lappend ::summary_rows [join [list group $::corner $label 0 - - - -] "\t"]
     return {}
   }
   set values [lmap name $names {set ::latency($name)}]
@@ -184,6 +200,8 @@ proc summary {label names} {
   set high [tcl::mathfunc::max {*}$values]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   puts [format "clock: %-28s %6d %8.1f %8.1f %8.1f %8.1f" $label [llength $names] $low $mean $high [expr {$high - $low}]]
+  lappend ::summary_rows [join [list group $::corner $label [llength $names] \
+    {*}[lmap value [list $low $mean $high [expr {$high - $low}]] {format %.1f $value}]] "\t"]
   list $low $high
 }
 
@@ -224,7 +242,11 @@ foreach name [lsort [array names latency]] {
 foreach clock $clocks {
   lassign $range($clock,all) low high
   if {$corner eq "slow"} {
-    verdict [expr {$high <= $insertion_cap}] [format "%s insertion %.1f ps at most (cap %.0f)" $clock $high $insertion_cap]
+    set above [llength [lmap name [array names domain] {
+      expr {$domain($name) eq $clock && $latency($name) > $insertion_cap ? $name : [continue]}
+    }]]
+    verdict [expr {$high <= $insertion_cap}] \
+      [format "%s insertion %.1f ps at most, %d sinks above the cap (cap %.0f)" $clock $high $above $insertion_cap]
     if {[llength $range($clock,ports)]} {
       lassign $range($clock,ports) port_low port_high
       verdict [expr {$port_low >= $window_low && $port_high <= $window_high}] \
@@ -234,6 +256,15 @@ foreach clock $clocks {
     }
   }
   verdict [expr {$high - $low <= $skew_limit}] [format "%s skew over registers and macro clock pins %.1f ps (limit %.0f)" $clock [expr {$high - $low}] $skew_limit]
+}
+
+# Write the summary
+if {$summary_file ne ""} {
+  set summary [open $summary_file w]
+  puts $summary [join $summary_rows "\n"]
+  puts $summary [join [list result $corner [expr {$failures ? "FAIL" : "ok"}] $failures [array size latency]] "\t"]
+  close $summary
+  puts "clock: wrote the summary to $summary_file"
 }
 
 if {$failures} {
