@@ -58,7 +58,11 @@ picture: $(BUILD)/final.png
 
 # Timing views
 # Each corner's model is written in a session of its own, and the slow one also writes the abstract.
-$(VIEW_DIR)/inputs: flow/views.tcl flow/settings.tcl $(SDC_FILES) $(BUILD)/final.def FORCE
+# The constraints of each mode are written as the final timing reads them.
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+
+$(VIEW_DIR)/inputs: flow/views.tcl flow/view_constraints.tcl flow/settings.tcl $(SDC_FILES) $(BUILD)/final.def FORCE
 	$(hash_inputs)
 
 $(VIEW_DIR)/mtf_%.lib: $(VIEW_DIR)/inputs
@@ -67,19 +71,19 @@ $(VIEW_DIR)/mtf_%.lib: $(VIEW_DIR)/inputs
 
 $(VIEW_DIR)/mtf.lef: $(VIEW_DIR)/mtf_slow.lib
 
-views: $(VIEW_DIR)/mtf_slow.lib $(VIEW_DIR)/mtf_fast.lib $(VIEW_DIR)/mtf.lef
+$(VIEW_DIR)/mtf_%.sdc: $(VIEW_DIR)/inputs
+	$(BACKEND_ENV) SDC_FILE=constraints/mtf_$*.sdc $(PNR) $(PNR_LOG) $(BUILD)/logs/views_$*.log flow/view_constraints.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+	@grep -E "^views" $(BUILD)/logs/views_$*.log
 
-# Hand-off
-# GDS, abstract, Liberty at each corner, the routed netlist, parasitics at each corner and the
-# constraints as the final timing read them.
-handoff: gds views
-	@ls -l $(BUILD)/final.gds $(VIEW_DIR)/mtf.lef $(VIEW_DIR)/mtf_slow.lib $(VIEW_DIR)/mtf_fast.lib \
-	  $(BUILD)/final.v $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(BUILD)/final.sdc
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/mtf_$(corner).lib) $(VIEW_DIR)/mtf.lef \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/mtf_$(mode).sdc)
 
 # Run and commit
-# RUN names the run whose final database is in the build folder. COMMIT is the commit of the scripts
-# that write the reports.
+# RUN names the run whose final database is in the build folder, and RUN_COMMIT the commit whose flow
+# made its layout (the run table gives it). COMMIT is the commit of the scripts that write the views.
 RUN ?= R33
+RUN_COMMIT ?= 7ed5698
 COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- 2>/dev/null || echo ', uncommitted changes')
 
 # Clock report
@@ -108,6 +112,34 @@ clock-report: $(CLOCK_REPORT)
 	@sed -n '3,/^Every sink/p' $< | sed '$$d'
 	@grep -q "^Result PASS" $< || { echo "clock-report: FAIL, targets missed (every sink in $<)"; exit 1; }
 	@echo "clock-report: PASS (every sink in $<)"
+
+# Hand-off
+# One folder with the filled GDS, the abstract, Liberty at each corner, the routed netlist, parasitics
+# at each corner, the constraints of each mode, the clock report and a manifest. The clock report is
+# handed off whether or not it meets its targets.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_FILES := mtf.gds:$(BUILD)/final.gds:layout mtf.lef:$(VIEW_DIR)/mtf.lef:views \
+  $(foreach corner,$(VIEW_CORNERS),mtf_$(corner).lib:$(VIEW_DIR)/mtf_$(corner).lib:views) \
+  mtf.v:$(BUILD)/final.v:layout mtf_slow.spef:$(BUILD)/final_slow.spef:layout mtf_fast.spef:$(BUILD)/final_fast.spef:layout \
+  $(foreach mode,$(VIEW_MODES),mtf_$(mode).sdc:$(VIEW_DIR)/mtf_$(mode).sdc:views) \
+  mtf_clock_report.txt:$(CLOCK_REPORT):views
+
+handoff: gds views $(CLOCK_REPORT)
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	@manifest=$(HANDOFF_DIR)/MANIFEST.txt; \
+	{ echo "Whimbrel-MTF hand-off views of run $(RUN)"; echo; \
+	  printf "%-22s %-10s %-32s %s\n" file made_by commit sha256; } > $$manifest; \
+	for entry in $(HANDOFF_FILES); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; source=$${rest%:*}; kind=$${rest##*:}; \
+	  test -s $$source || { echo "handoff: FAIL missing $$source"; exit 1; }; \
+	  cp $$source $(HANDOFF_DIR)/$$name || exit 1; \
+	  if [ $$kind = layout ]; then commit="$(RUN_COMMIT)"; made="run"; else commit="$(COMMIT)"; made="views"; fi; \
+	  sum=$$(sha256sum $(HANDOFF_DIR)/$$name | cut -c1-64); \
+	  printf "%-22s %-10s %-32s %s\n" $$name "$$made" "$$commit" $$sum >> $$manifest; \
+	  echo "handoff: $$name from $$source"; \
+	done
+	@echo "handoff: wrote $(HANDOFF_DIR) with its manifest, run $(RUN)"
 
 # Cell shares
 cell-shares: $(BUILD)/final.def
