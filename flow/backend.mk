@@ -5,7 +5,7 @@ KLAYOUT_PYTHON ?= python3
 VIEW_DIR := $(BUILD)/views
 REPORT_DIR := $(BUILD)/reports
 
-.PHONY: cts shift_hold route eco shift_eco fill final gds picture views handoff clock-report cell-shares route-check
+.PHONY: cts shift_hold route eco shift_eco fill final gds picture views handoff check-views clock-report cell-shares route-check
 
 # Stages after placement
 # backend_stage NAME SCRIPT PREVIOUS: as the layout stages, with the thread count passed on.
@@ -140,6 +140,37 @@ handoff: gds views $(CLOCK_REPORT)
 	  echo "handoff: $$name from $$source"; \
 	done
 	@echo "handoff: wrote $(HANDOFF_DIR) with its manifest, run $(RUN)"
+
+# View check
+# The hand-off folder is read as the chip team reads it. The abstract and each corner's model, under a
+# top that holds only the block, time a few inputs to their registers, and each slack must lie within
+# VIEW_CHECK_TOLERANCE of the same path in the flat block. The pins of the abstract must match the
+# pin shapes of the GDS. Every step runs even when one fails.
+VIEW_CHECK_VIEWS ?= $(HANDOFF_DIR)
+VIEW_CHECK_DIR ?= $(BUILD)/check_views
+VIEW_CHECK_PORTS ?= acc_in_tdata[0] mesh_out_tready reg_wdata[0]
+VIEW_CHECK_TOLERANCE ?= 2.0
+
+check-views:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  echo "check-views: flat block at the $$corner corner"; \
+	  rm -f $(VIEW_CHECK_DIR)/flat_$$corner.tsv; \
+	  CORNER=$$corner NETLIST=$(VIEW_CHECK_VIEWS)/mtf.v SPEF=$(VIEW_CHECK_VIEWS)/mtf_$$corner.spef SDC=$(FLOW_SDC) \
+	    PORTS="$(VIEW_CHECK_PORTS)" RESULT=$(VIEW_CHECK_DIR)/flat_$$corner.tsv \
+	    $(PNR) $(PNR_LOG) $(VIEW_CHECK_DIR)/flat_$$corner.log scripts/port_timing.tcl > /dev/null 2>&1 || status=1; \
+	  grep "^port_timing:" $(VIEW_CHECK_DIR)/flat_$$corner.log; \
+	  echo "check-views: abstract at the $$corner corner"; \
+	  VIEWS=$(VIEW_CHECK_VIEWS) CORNER=$$corner FLAT=$(VIEW_CHECK_DIR)/flat_$$corner.tsv WORK=$(VIEW_CHECK_DIR) \
+	    TOLERANCE=$(VIEW_CHECK_TOLERANCE) $(CHECKER) scripts/check_views.tcl > $(VIEW_CHECK_DIR)/abstract_$$corner.log 2>&1 || status=1; \
+	  grep "^check_views:" $(VIEW_CHECK_DIR)/abstract_$$corner.log || { echo "check-views: FAIL no result, see $(VIEW_CHECK_DIR)/abstract_$$corner.log"; status=1; }; \
+	done; \
+	echo "check-views: pins of the abstract in the GDS"; \
+	$(KLAYOUT_PYTHON) scripts/check_layout_pins.py $(VIEW_CHECK_VIEWS)/mtf.lef $(VIEW_CHECK_VIEWS)/mtf.gds > $(VIEW_CHECK_DIR)/pins.log 2>&1 || status=1; \
+	grep "^layout_pins:" $(VIEW_CHECK_DIR)/pins.log || { tail -5 $(VIEW_CHECK_DIR)/pins.log; status=1; }; \
+	if [ $$status -ne 0 ]; then echo "check-views: FAIL"; exit 1; fi; \
+	echo "check-views: PASS"
 
 # Cell shares
 cell-shares: $(BUILD)/final.def
