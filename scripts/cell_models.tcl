@@ -161,7 +161,7 @@ foreach path [lrange $argv 1 end] {
 }
 
 # Physical cells without pins
-foreach cell_name {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L} {
+foreach cell_name {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L} {
   puts $out "module $cell_name;\nendmodule\n"
 }
 close $out
