@@ -81,6 +81,7 @@ include flow/backend.mk
 
 # Simulations and equivalence
 include tools/simulation.mk tools/eqcheck.mk
+include flow/signoff.mk
 
 # Continuous integration
 # The test command of the README: the sign-off checks that need only the sources (with mutants and
