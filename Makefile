@@ -82,6 +82,7 @@ include flow/risks.mk
 
 # Simulations and equivalence
 include tools/simulation.mk tools/equivalence.mk
+include flow/signoff.mk
 
 # Continuous integration
 # The test command of the README: the sign-off checks that need only the sources (with mutants and
