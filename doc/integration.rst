@@ -2,8 +2,8 @@ Whimbrel-MTF integration notes
 ==============================
 
 The chip holds four copies of ``mtf``, one for each mesh uplink. Each copy is
-a hardened block of 367.25 by 283.77 um in the ASAP7 kit, delivered as GDS,
-LEF abstract, Liberty models at the slow and fast corners, routed netlist,
+a hardened block of 367.20 by 283.77 um (from run R35 on) in the ASAP7 kit, delivered as GDS,
+LEF abstract, Liberty models at the slow, typical and fast corners, routed netlist,
 SPEF at both corners and SDC, all built by ``make handoff``. The block is
 not signed off yet (see the last section). Figures below name the run that
 made them. They come from run R33 (commit 7ed5698) and will be replaced by
