@@ -60,6 +60,16 @@ module mtf_realign
   output logic [1023:0]              active_header
 );
 
+  // arm the checks at the first reset
+  // The state before any reset is unknown or random, so the assertions wait for one.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int FIFO_DEPTH = 4;
 
   typedef struct packed {
@@ -300,6 +310,8 @@ module mtf_realign
   logic          b_load;
   logic          a_clock;
   logic          b_clock;
+  logic          a_gate_open;
+  logic          b_gate_open;
 
   assign b_job = derive(b_raw);
   assign a_load = b_valid && (!a_valid || a_done);
@@ -308,52 +320,56 @@ module mtf_realign
 
   mtf_clock_gate u_a_gate (
     .clk         (clk),
-    .enable      (a_load | rst),
+    .enable      (a_gate_open),
     .test_enable (scan_en),
     .gated_clk   (a_clock)
   );
 
   mtf_clock_gate u_b_gate (
     .clk         (clk),
-    .enable      (b_load | rst),
+    .enable      (b_gate_open),
     .test_enable (scan_en),
     .gated_clk   (b_clock)
   );
 
   // load slot B from the offer
-  // The gate opens only for a load or a reset, and the slot's contents are not read during a reset,
-  // so the registers take no enable of their own. An inner enable became a second rank of clock gates
-  // below this one, which moved this gate's clock 250 ps ahead of the registers.
+  // The gate opens in every cycle that may load, and the load itself picks new data or the held
+  // value. The synthesis keeps this enable as a multiplexer, since a second rank of clock gates below
+  // this one moved the gate's clock 250 ps ahead of the registers.
   always_ff @(posedge b_clock) begin
-    b_raw <= offer_raw;
-    b_header <= job_header;
+    if (b_load || rst) begin
+      b_raw <= offer_raw;
+      b_header <= job_header;
+    end
   end
 
   // load slot A from slot B
-  // As slot B, with no enable of its own.
+  // As slot B.
   always_ff @(posedge a_clock) begin
-    a_job.source <= b_job.source;
-    a_job.start <= b_job.start;
-    a_job.end_frame <= b_job.end_frame;
-    a_job.open <= b_job.open;
-    a_job.check <= b_job.check;
-    a_job.mark_excess <= b_job.mark_excess;
-    a_job.shift <= b_job.shift;
-    a_job.low_mask <= b_job.low_mask;
-    a_job.first_beat <= b_job.first_beat;
-    a_job.last_beat <= b_job.last_beat;
-    a_job.data_last <= b_job.data_last;
-    a_job.status_beat <= b_job.status_beat;
-    a_job.status_bytes <= b_job.status_bytes;
-    a_job.length <= b_job.length;
-    a_job.user <= b_job.user;
-    a_job.dest <= b_job.dest;
-    a_job.wait_start <= b_job.wait_start;
-    a_job.id <= b_job.id;
-    a_job.frame <= b_job.frame;
-    a_job.tag <= b_job.tag;
-    a_job.extra <= b_job.extra;
-    a_header <= b_header;
+    if (a_load || rst) begin
+      a_job.source <= b_job.source;
+      a_job.start <= b_job.start;
+      a_job.end_frame <= b_job.end_frame;
+      a_job.open <= b_job.open;
+      a_job.check <= b_job.check;
+      a_job.mark_excess <= b_job.mark_excess;
+      a_job.shift <= b_job.shift;
+      a_job.low_mask <= b_job.low_mask;
+      a_job.first_beat <= b_job.first_beat;
+      a_job.last_beat <= b_job.last_beat;
+      a_job.data_last <= b_job.data_last;
+      a_job.status_beat <= b_job.status_beat;
+      a_job.status_bytes <= b_job.status_bytes;
+      a_job.length <= b_job.length;
+      a_job.user <= b_job.user;
+      a_job.dest <= b_job.dest;
+      a_job.wait_start <= b_job.wait_start;
+      a_job.id <= b_job.id;
+      a_job.frame <= b_job.frame;
+      a_job.tag <= b_job.tag;
+      a_job.extra <= b_job.extra;
+      a_header <= b_header;
+    end
   end
 
   // track slot occupancy, job numbers and frame starts
@@ -875,6 +891,56 @@ module mtf_realign
       known_bytes <= head.bytes;
     end
   end
+
+  // Slot gate enables
+
+  logic a_valid_next;
+  logic b_valid_next;
+  logic merge_sent_next;
+  logic open_next;
+  logic final_next;
+  logic may_finish_next;
+
+  // predict the slot state of the next cycle
+  always_comb begin
+    a_valid_next = a_load || (a_valid && !a_done);
+    b_valid_next = b_load || (b_valid && !a_load);
+    merge_sent_next = merge_sent && !a_done;
+    if (emit && final_beat && !decided) begin
+      merge_sent_next = 1'b1;
+    end
+    if (a_load) begin
+      merge_sent_next = 1'b0;
+    end
+    open_next = a_load ? b_job.open : a_job.open;
+    if (a_load) begin
+      final_next = $signed({1'b0, b_job.length}) <= 13'sd32;
+    end else if (emit) begin
+      final_next = length_left - 13'sd32 <= 13'sd32;
+    end else begin
+      final_next = length_left <= 13'sd32;
+    end
+    may_finish_next = !a_valid_next || merge_sent_next || open_next || final_next;
+  end
+
+  // register the slot gate enables a cycle ahead
+  // The enables come from flops of their own, because the slot loads are decided late and each gate's
+  // clock leads its registers. Slot A can be done only in a cycle that may send its last beat or that
+  // ends the wait for its length check, so each gate opens in every cycle in which its slot may load.
+  // The enables are forced on one cycle into a reset, which the minimum reset length covers.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_gate_open <= 1'b1;
+      b_gate_open <= 1'b1;
+    end else begin
+      a_gate_open <= b_valid_next && may_finish_next;
+      b_gate_open <= !b_valid_next || may_finish_next;
+    end
+  end
+
+  // check that every slot load finds its gate open
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) a_load |-> a_gate_open);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) b_load |-> b_gate_open);
 
   // free buffer beats behind the last beat taken
   always_ff @(posedge clk) begin
