@@ -237,8 +237,9 @@ module mtf_payload_m2a
   end
 
   mtf_head_fifo #(
-    .WIDTH ($bits(head_t)),
-    .DEPTH (2)
+    .WIDTH       ($bits(head_t)),
+    .DEPTH       (2),
+    .EARLY_GATES (1'b1)
   ) u_head_fifo (
     .clk       (clk),
     .rst       (rst),
