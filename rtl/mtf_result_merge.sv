@@ -138,20 +138,42 @@ module mtf_result_merge
                      result_valid[lane] == $past(lane_head_valid[lane], RESULT_LATENCY));
   end
 
+  // foresee each lane's result a cycle ahead
+  // The queues register their gate enables from this, so the lanes' heads are delayed to one cycle
+  // short of the lane latency.
+  logic [NUM_LANES-1:0] head_delay [RESULT_LATENCY-1];
+  logic [NUM_LANES-1:0] result_expected;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int stage = 0; stage < RESULT_LATENCY - 1; stage++) begin
+        head_delay[stage] <= '0;
+      end
+    end else begin
+      head_delay[0] <= lane_head_valid;
+      for (int stage = 1; stage < RESULT_LATENCY - 1; stage++) begin
+        head_delay[stage] <= head_delay[stage-1];
+      end
+    end
+  end
+
+  assign result_expected = head_delay[RESULT_LATENCY-2];
+
   // queue each direction in grant order
   mtf_result_queue #(
     .WIDTH       ($bits(a2m_entry_t)),
     .DEPTH       (QUEUE_DEPTH),
     .WRITE_PORTS (NUM_LANES)
   ) u_a2m_queue (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .write_valid (a2m_write_valid),
-    .write_data  (a2m_write_data),
-    .read_valid  (a2m_result_valid),
-    .read_data   (a2m_head),
-    .read_pop    (a2m_result_pop)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .write_valid    (a2m_write_valid),
+    .write_expected (result_expected),
+    .write_data     (a2m_write_data),
+    .read_valid     (a2m_result_valid),
+    .read_data      (a2m_head),
+    .read_pop       (a2m_result_pop)
   );
 
   mtf_result_queue #(
@@ -159,14 +181,15 @@ module mtf_result_merge
     .DEPTH       (QUEUE_DEPTH),
     .WRITE_PORTS (NUM_LANES)
   ) u_m2a_queue (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .write_valid (m2a_write_valid),
-    .write_data  (m2a_write_data),
-    .read_valid  (m2a_result_valid),
-    .read_data   (m2a_head),
-    .read_pop    (m2a_result_pop)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .write_valid    (m2a_write_valid),
+    .write_expected (result_expected),
+    .write_data     (m2a_write_data),
+    .read_valid     (m2a_result_valid),
+    .read_data      (m2a_head),
+    .read_pop       (m2a_result_pop)
   );
 
   // expand the queue heads

@@ -10,6 +10,7 @@ module mtf_result_queue #(
   input  logic                                scan_en,
 
   input  logic [WRITE_PORTS-1:0]              write_valid,
+  input  logic [WRITE_PORTS-1:0]              write_expected,
   input  logic [WRITE_PORTS-1:0][WIDTH-1:0]   write_data,
 
   output logic                                read_valid,
@@ -30,6 +31,7 @@ module mtf_result_queue #(
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [DEPTH-1:0]      write_pointer;
+  logic [DEPTH-1:0]      write_pointer_next;
   logic [DEPTH-1:0]      second_pointer;
   logic [DEPTH-1:0]      read_pointer;
   logic [COUNT_BITS-1:0] count;
@@ -37,6 +39,7 @@ module mtf_result_queue #(
   logic [1:0]            writes;
   logic [WIDTH-1:0]      bank_data [2];
   logic [DEPTH-1:0]      entry_load;
+  logic [DEPTH-1:0]      entry_enable;
   logic [WIDTH-1:0]      entry [DEPTH];
 
   // count this cycle's writes
@@ -71,6 +74,25 @@ module mtf_result_queue #(
     assign entry_load = (write_pointer & {DEPTH{writes != 2'd0}}) | (second_pointer & {DEPTH{writes == 2'd2}});
   end
 
+  // open the entry gates a cycle ahead
+  // Each enable is a flop, because the write valids come late from the lanes and a gate's clock leads
+  // its registers. A gate opens for a free entry that the next cycle's results could take, whichever
+  // direction they go, so an entry that opens without a write holds nothing queued. The arbiter's
+  // credits leave a free entry for every write without counting a pop in the same cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_enable <= '1;
+    end else begin
+      entry_enable <= '0;
+      if (write_expected != '0 && count_next != COUNT_BITS'(DEPTH)) begin
+        entry_enable <= write_pointer_next;
+        if (WRITE_PORTS == 2 && write_expected == '1 && count_next != COUNT_BITS'(DEPTH - 1)) begin
+          entry_enable <= write_pointer_next | {write_pointer_next[DEPTH-2:0], write_pointer_next[DEPTH-1]};
+        end
+      end
+    end
+  end
+
   // store entries
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic             entry_clk;
@@ -78,7 +100,7 @@ module mtf_result_queue #(
 
     mtf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_load[index] | rst),
+      .enable      (entry_enable[index]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -93,6 +115,14 @@ module mtf_result_queue #(
   // move the pointers
   assign count_next = count + COUNT_BITS'(writes) - COUNT_BITS'(read_pop);
 
+  always_comb begin
+    case (writes)
+      2'd1: write_pointer_next = second_pointer;
+      2'd2: write_pointer_next = {second_pointer[DEPTH-2:0], second_pointer[DEPTH-1]};
+      default: write_pointer_next = write_pointer;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= DEPTH'(1);
@@ -100,11 +130,7 @@ module mtf_result_queue #(
       count <= '0;
       read_valid <= 1'b0;
     end else begin
-      case (writes)
-        2'd1: write_pointer <= second_pointer;
-        2'd2: write_pointer <= {second_pointer[DEPTH-2:0], second_pointer[DEPTH-1]};
-        default: write_pointer <= write_pointer;
-      endcase
+      write_pointer <= write_pointer_next;
       if (read_pop) begin
         read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
       end
@@ -124,7 +150,30 @@ module mtf_result_queue #(
   end
 
   // check the arbiter's credits
-  assert property (@(posedge clk) disable iff (rst || !checks_armed) 32'(count) + 32'(writes) <= 32'(DEPTH) + 32'(read_pop));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) 32'(count) + 32'(writes) <= 32'(DEPTH));
   assert property (@(posedge clk) disable iff (rst || !checks_armed) read_pop |-> read_valid);
+
+  // check the early gates
+  logic [DEPTH-1:0] queued;
+
+  // mark the entries that hold queued results
+  always_comb begin
+    logic [DEPTH-1:0] pointer;
+    queued = '0;
+    pointer = read_pointer;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (COUNT_BITS'(slot) < count) begin
+        queued = queued | pointer;
+      end
+      pointer = {pointer[DEPTH-2:0], pointer[DEPTH-1]};
+    end
+  end
+
+  for (genvar port = 0; port < WRITE_PORTS; port++) begin : g_expected
+    assert property (@(posedge clk) disable iff (rst || !checks_armed) write_valid[port] |-> $past(write_expected[port]));
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) (entry_load & ~entry_enable) == '0);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) (queued & entry_enable) == '0);
 
 endmodule
