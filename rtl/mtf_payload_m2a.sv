@@ -109,9 +109,10 @@ module mtf_payload_m2a
 
   // realign the frames of the mesh buffer
   mtf_realign #(
-    .SOURCES    (1),
-    .TAG_BITS   ($bits(tag_t)),
-    .EXTRA_BITS ($bits(extra_t))
+    .SOURCES     (1),
+    .TAG_BITS    ($bits(tag_t)),
+    .EXTRA_BITS  ($bits(extra_t)),
+    .HEADER_BITS (TEMPLATE_BYTES * 8)
   ) u_realign (
     .clk               (clk),
     .rst               (rst),

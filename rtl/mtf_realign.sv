@@ -5,7 +5,8 @@ module mtf_realign
 #(
   parameter int SOURCES = 1,
   parameter int TAG_BITS = 1,
-  parameter int EXTRA_BITS = 1
+  parameter int EXTRA_BITS = 1,
+  parameter int HEADER_BITS = 1024
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -21,7 +22,10 @@ module mtf_realign
   input  logic                       job_check,
   input  logic                       job_mark_excess,
   input  logic [6:0]                 job_header_length,
+  // Header banks narrower than 1024 bits leave the top of the offered header unread.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1023:0]              job_header,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [11:0]                job_payload_start,
   input  logic [11:0]                job_payload_end,
   input  logic [11:0]                job_stated_end,
@@ -297,80 +301,135 @@ module mtf_realign
   end
 
   // Job slots: A is being merged, B is next
+  // Each slot names one of three banks, which hold a job as derived from the offer and its header. An
+  // offered job is written into the bank that neither slot holds, and a move between the slots only
+  // renames banks, so no bank that holds a job loads behind the late slot decisions.
 
-  logic          a_valid;
-  logic          b_valid;
-  active_t       a_job;
-  raw_t          b_raw;
-  job_t          b_job;
-  logic [1023:0] a_header;
-  logic [1023:0] b_header;
-  logic          a_done;
-  logic          a_load;
-  logic          b_load;
-  logic          a_clock;
-  logic          b_clock;
-  logic          a_gate_open;
-  logic          b_gate_open;
+  localparam int BANKS = 3;
 
-  assign b_job = derive(b_raw);
+  logic                   a_valid;
+  logic                   b_valid;
+  active_t                a_job;
+  /* verilator lint_off UNUSEDSIGNAL */
+  job_t                   b_job;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1023:0]          a_header;
+  logic                   a_done;
+  logic                   a_load;
+  logic                   b_load;
+  job_t                   job_bank [BANKS];
+  logic [HEADER_BITS-1:0] header_bank [BANKS];
+  logic [1:0]             a_bank;
+  logic [1:0]             b_bank;
+  logic [1:0]             free_bank;
+  logic [1:0]             a_bank_next;
+  logic [1:0]             b_bank_next;
+  logic [BANKS-1:0]       bank_open;
+
   assign a_load = b_valid && (!a_valid || a_done);
   assign b_load = job_valid && (!b_valid || a_load);
   assign job_take = b_load;
+  assign free_bank = 2'd3 - a_bank - b_bank;
 
-  mtf_clock_gate u_a_gate (
-    .clk         (clk),
-    .enable      (a_gate_open),
-    .test_enable (scan_en),
-    .gated_clk   (a_clock)
-  );
-
-  mtf_clock_gate u_b_gate (
-    .clk         (clk),
-    .enable      (b_gate_open),
-    .test_enable (scan_en),
-    .gated_clk   (b_clock)
-  );
-
-  // load slot B from the offer
-  // The gate opens in every cycle that may load, and the load itself picks new data or the held
-  // value. The synthesis keeps this enable as a multiplexer, since a second rank of clock gates below
-  // this one moved the gate's clock 250 ps ahead of the registers.
-  always_ff @(posedge b_clock) begin
-    if (b_load || rst) begin
-      b_raw <= offer_raw;
-      b_header <= job_header;
+  // pass the banks on as the slots move
+  always_comb begin
+    a_bank_next = a_bank;
+    b_bank_next = b_bank;
+    if (a_load) begin
+      a_bank_next = b_bank;
+      b_bank_next = b_load ? free_bank : a_bank;
+    end else if (b_load) begin
+      b_bank_next = free_bank;
     end
   end
 
-  // load slot A from slot B
-  // As slot B.
-  always_ff @(posedge a_clock) begin
-    if (a_load || rst) begin
-      a_job.source <= b_job.source;
-      a_job.start <= b_job.start;
-      a_job.end_frame <= b_job.end_frame;
-      a_job.open <= b_job.open;
-      a_job.check <= b_job.check;
-      a_job.mark_excess <= b_job.mark_excess;
-      a_job.shift <= b_job.shift;
-      a_job.low_mask <= b_job.low_mask;
-      a_job.first_beat <= b_job.first_beat;
-      a_job.last_beat <= b_job.last_beat;
-      a_job.data_last <= b_job.data_last;
-      a_job.status_beat <= b_job.status_beat;
-      a_job.status_bytes <= b_job.status_bytes;
-      a_job.length <= b_job.length;
-      a_job.user <= b_job.user;
-      a_job.dest <= b_job.dest;
-      a_job.wait_start <= b_job.wait_start;
-      a_job.id <= b_job.id;
-      a_job.frame <= b_job.frame;
-      a_job.tag <= b_job.tag;
-      a_job.extra <= b_job.extra;
-      a_header <= b_header;
+  // open the next free bank's gate a cycle ahead
+  // The gate enables come from flops of their own, because the slot loads are decided late and a
+  // gate's clock leads its registers. The free bank loads in every cycle, since a cycle without a job
+  // take leaves it free. The enables are forced on one cycle into a reset, which the minimum reset
+  // length covers.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_bank <= 2'd0;
+      b_bank <= 2'd1;
+      bank_open <= '1;
+    end else begin
+      a_bank <= a_bank_next;
+      b_bank <= b_bank_next;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        bank_open[bank] <= 2'd3 - a_bank_next - b_bank_next == 2'(bank);
+      end
     end
   end
+
+  // write the offered job into the free bank
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic                   bank_clock;
+    job_t                   stored_job;
+    logic [HEADER_BITS-1:0] stored_header;
+
+    mtf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bank_open[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clock)
+    );
+
+    always_ff @(posedge bank_clock) begin
+      stored_job <= offer;
+      stored_header <= job_header[HEADER_BITS-1:0];
+    end
+
+    assign job_bank[bank] = stored_job;
+    assign header_bank[bank] = stored_header;
+  end
+
+  // read the slots' banks
+  always_comb begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    job_t a_entry;
+    /* verilator lint_on UNUSEDSIGNAL */
+    a_entry = job_bank[0];
+    b_job = job_bank[0];
+    a_header = '0;
+    a_header[HEADER_BITS-1:0] = header_bank[0];
+    for (int bank = 1; bank < BANKS; bank++) begin
+      if (a_bank == 2'(bank)) begin
+        a_entry = job_bank[bank];
+        a_header[HEADER_BITS-1:0] = header_bank[bank];
+      end
+      if (b_bank == 2'(bank)) begin
+        b_job = job_bank[bank];
+      end
+    end
+    a_job.source = a_entry.source;
+    a_job.start = a_entry.start;
+    a_job.end_frame = a_entry.end_frame;
+    a_job.open = a_entry.open;
+    a_job.check = a_entry.check;
+    a_job.mark_excess = a_entry.mark_excess;
+    a_job.shift = a_entry.shift;
+    a_job.low_mask = a_entry.low_mask;
+    a_job.first_beat = a_entry.first_beat;
+    a_job.last_beat = a_entry.last_beat;
+    a_job.data_last = a_entry.data_last;
+    a_job.status_beat = a_entry.status_beat;
+    a_job.status_bytes = a_entry.status_bytes;
+    a_job.length = a_entry.length;
+    a_job.user = a_entry.user;
+    a_job.dest = a_entry.dest;
+    a_job.wait_start = a_entry.wait_start;
+    a_job.id = a_entry.id;
+    a_job.frame = a_entry.frame;
+    a_job.tag = a_entry.tag;
+    a_job.extra = a_entry.extra;
+  end
+
+  // check the banks
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) a_bank != b_bank && a_bank != 2'd3 && b_bank != 2'd3);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) b_load |-> bank_open[free_bank]);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) a_valid |-> !bank_open[a_bank]);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) b_valid |-> !bank_open[b_bank]);
 
   // track slot occupancy, job numbers and frame starts
   always_ff @(posedge clk) begin
@@ -891,56 +950,6 @@ module mtf_realign
       known_bytes <= head.bytes;
     end
   end
-
-  // Slot gate enables
-
-  logic a_valid_next;
-  logic b_valid_next;
-  logic merge_sent_next;
-  logic open_next;
-  logic final_next;
-  logic may_finish_next;
-
-  // predict the slot state of the next cycle
-  always_comb begin
-    a_valid_next = a_load || (a_valid && !a_done);
-    b_valid_next = b_load || (b_valid && !a_load);
-    merge_sent_next = merge_sent && !a_done;
-    if (emit && final_beat && !decided) begin
-      merge_sent_next = 1'b1;
-    end
-    if (a_load) begin
-      merge_sent_next = 1'b0;
-    end
-    open_next = a_load ? b_job.open : a_job.open;
-    if (a_load) begin
-      final_next = $signed({1'b0, b_job.length}) <= 13'sd32;
-    end else if (emit) begin
-      final_next = length_left - 13'sd32 <= 13'sd32;
-    end else begin
-      final_next = length_left <= 13'sd32;
-    end
-    may_finish_next = !a_valid_next || merge_sent_next || open_next || final_next;
-  end
-
-  // register the slot gate enables a cycle ahead
-  // The enables come from flops of their own, because the slot loads are decided late and each gate's
-  // clock leads its registers. Slot A can be done only in a cycle that may send its last beat or that
-  // ends the wait for its length check, so each gate opens in every cycle in which its slot may load.
-  // The enables are forced on one cycle into a reset, which the minimum reset length covers.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      a_gate_open <= 1'b1;
-      b_gate_open <= 1'b1;
-    end else begin
-      a_gate_open <= b_valid_next && may_finish_next;
-      b_gate_open <= !b_valid_next || may_finish_next;
-    end
-  end
-
-  // check that every slot load finds its gate open
-  assert property (@(posedge clk) disable iff (rst || !checks_armed) a_load |-> a_gate_open);
-  assert property (@(posedge clk) disable iff (rst || !checks_armed) b_load |-> b_gate_open);
 
   // free buffer beats behind the last beat taken
   always_ff @(posedge clk) begin
