@@ -67,12 +67,8 @@ set_clock_latency 0 [all_clocks]
 # every bit. A register with a synchronous reset keeps the reset in its gate's enable, so the gate is
 # open while the reset is asserted. The egress ports' skid registers keep their multiplexers, because
 # their enables come from the ports' tready inputs late in the cycle, and a gate's clock arrives a
-# branch ahead of the registers with 90 ps of setup. The realigners' slot registers keep theirs as
-# well: their own gates open a cycle ahead of a load, and a second gate below would take the clock
-# further ahead of the registers.
-set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -except {u_egress.u_access_port u_egress.u_mesh_port
-  u_payload_*.u_realign.a_job* u_payload_*.u_realign.a_header* u_payload_*.u_realign.b_raw*
-  u_payload_*.u_realign.b_header*}
+# branch ahead of the registers with 90 ps of setup.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -except {u_egress.u_access_port u_egress.u_mesh_port}
 
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
