@@ -505,7 +505,10 @@ module mtf_realign
   logic        fetch_ready;
   logic        fetch_direct;
   logic        fetch_source;
-  logic [7:0]  fetch_start;
+  logic [7:0]  fetch_pointer;
+  logic [7:0]  offer_pointer;
+  logic [7:0]  a_pointer;
+  logic [7:0]  b_pointer;
   logic [6:0]  fetch_first;
   logic [6:0]  fetch_last;
   logic [2:0]  fetch_frame;
@@ -520,6 +523,12 @@ module mtf_realign
   logic        pending_free;
   logic        fifo_pop;
 
+  // add each slot's first read address ahead of the slot choice
+  // The choice comes late from the job number compares, so each candidate has an adder of its own.
+  assign offer_pointer = offer.start + {1'b0, offer.first_beat};
+  assign a_pointer = a_job.start + {1'b0, a_job.first_beat};
+  assign b_pointer = b_job.start + {1'b0, b_job.first_beat};
+
   // pick the slot that holds the job to fetch
   always_comb begin
     fetch_old = behind(fetch_id, merge_id);
@@ -527,21 +536,21 @@ module mtf_realign
     fetch_from_b = b_valid && b_job.id == fetch_id;
     fetch_from_offer = job_valid && next_id == fetch_id;
     fetch_source = offer.source;
-    fetch_start = offer.start;
+    fetch_pointer = offer_pointer;
     fetch_first = offer.first_beat;
     fetch_last = offer.last_beat;
     fetch_frame = offer.frame;
     fetch_shift = offer.shift;
     if (fetch_from_a) begin
       fetch_source = a_job.source;
-      fetch_start = a_job.start;
+      fetch_pointer = a_pointer;
       fetch_first = a_job.first_beat;
       fetch_last = a_job.last_beat;
       fetch_frame = a_job.frame;
       fetch_shift = a_job.shift;
     end else if (fetch_from_b) begin
       fetch_source = b_job.source;
-      fetch_start = b_job.start;
+      fetch_pointer = b_pointer;
       fetch_first = b_job.first_beat;
       fetch_last = b_job.last_beat;
       fetch_frame = b_job.frame;
@@ -606,7 +615,7 @@ module mtf_realign
   // hold the read position
   always_ff @(posedge clk) begin
     if (fetch_direct) begin
-      current_pointer <= fetch_start + {1'b0, fetch_first};
+      current_pointer <= fetch_pointer;
       current_index <= fetch_first;
       current_last <= fetch_last;
       current_source <= fetch_source;
@@ -626,7 +635,7 @@ module mtf_realign
       current_index <= current_index + 7'd1;
     end
     if (fetch_load) begin
-      pending_pointer <= fetch_start + {1'b0, fetch_first};
+      pending_pointer <= fetch_pointer;
       pending_index <= fetch_first;
       pending_last <= fetch_last;
       pending_source <= fetch_source;
@@ -952,22 +961,29 @@ module mtf_realign
   end
 
   // free buffer beats behind the last beat taken
+  // Both slots' sums are formed ahead of the late pop decision, which then only selects one.
+  logic [7:0] a_tail;
+  logic [7:0] b_tail;
+
+  assign a_tail = a_job.start + {1'b0, head.index} + 8'd1;
+  assign b_tail = b_job.start + {1'b0, head.index} + 8'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tail <= '0;
     end else begin
       if (pop_real && a_job.end_frame) begin
         if (SOURCES > 1 && a_job.source) begin
-          tail[SOURCES*8-1 -: 8] <= a_job.start + {1'b0, head.index} + 8'd1;
+          tail[SOURCES*8-1 -: 8] <= a_tail;
         end else begin
-          tail[7:0] <= a_job.start + {1'b0, head.index} + 8'd1;
+          tail[7:0] <= a_tail;
         end
       end
       if (pop_next && b_job.end_frame) begin
         if (SOURCES > 1 && b_job.source) begin
-          tail[SOURCES*8-1 -: 8] <= b_job.start + {1'b0, head.index} + 8'd1;
+          tail[SOURCES*8-1 -: 8] <= b_tail;
         end else begin
-          tail[7:0] <= b_job.start + {1'b0, head.index} + 8'd1;
+          tail[7:0] <= b_tail;
         end
       end
     end
