@@ -29,11 +29,13 @@ module mtf_result_queue #(
   end
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int SLICE_BITS = 64;
+  localparam int SLICES = (WIDTH + SLICE_BITS - 1) / SLICE_BITS;
 
   logic [DEPTH-1:0]      write_pointer;
   logic [DEPTH-1:0]      write_pointer_next;
   logic [DEPTH-1:0]      second_pointer;
-  logic [DEPTH-1:0]      read_pointer;
+  logic [DEPTH-1:0]      read_pointer [SLICES];
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
   logic [1:0]            writes;
@@ -123,16 +125,22 @@ module mtf_result_queue #(
     endcase
   end
 
+  // A copy of the read pointer selects each 64-bit slice of the head, because a single pointer
+  // fanned out across the whole width put the readers' job fields behind a deep buffer tree.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= DEPTH'(1);
-      read_pointer <= DEPTH'(1);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        read_pointer[slice] <= DEPTH'(1);
+      end
       count <= '0;
       read_valid <= 1'b0;
     end else begin
       write_pointer <= write_pointer_next;
       if (read_pop) begin
-        read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+        for (int slice = 0; slice < SLICES; slice++) begin
+          read_pointer[slice] <= {read_pointer[slice][DEPTH-2:0], read_pointer[slice][DEPTH-1]};
+        end
       end
       count <= count_next;
       read_valid <= count_next != '0;
@@ -143,8 +151,10 @@ module mtf_result_queue #(
   always_comb begin
     read_data = '0;
     for (int index = 0; index < DEPTH; index++) begin
-      if (read_pointer[index]) begin
-        read_data = read_data | entry[index];
+      for (int position = 0; position < WIDTH; position++) begin
+        if (read_pointer[position / SLICE_BITS][index]) begin
+          read_data[position] = read_data[position] | entry[index][position];
+        end
       end
     end
   end
@@ -160,7 +170,7 @@ module mtf_result_queue #(
   always_comb begin
     logic [DEPTH-1:0] pointer;
     queued = '0;
-    pointer = read_pointer;
+    pointer = read_pointer[0];
     for (int slot = 0; slot < DEPTH; slot++) begin
       if (COUNT_BITS'(slot) < count) begin
         queued = queued | pointer;
