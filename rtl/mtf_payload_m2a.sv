@@ -109,9 +109,10 @@ module mtf_payload_m2a
 
   // realign the frames of the mesh buffer
   mtf_realign #(
-    .SOURCES    (1),
-    .TAG_BITS   ($bits(tag_t)),
-    .EXTRA_BITS ($bits(extra_t))
+    .SOURCES     (1),
+    .TAG_BITS    ($bits(tag_t)),
+    .EXTRA_BITS  ($bits(extra_t)),
+    .HEADER_BITS (TEMPLATE_BYTES * 8)
   ) u_realign (
     .clk               (clk),
     .rst               (rst),
@@ -237,8 +238,9 @@ module mtf_payload_m2a
   end
 
   mtf_head_fifo #(
-    .WIDTH ($bits(head_t)),
-    .DEPTH (2)
+    .WIDTH       ($bits(head_t)),
+    .DEPTH       (2),
+    .EARLY_GATES (1'b1)
   ) u_head_fifo (
     .clk       (clk),
     .rst       (rst),
