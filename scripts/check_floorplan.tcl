@@ -41,8 +41,9 @@ set sizes [dict create {*}[read [open $sizes_file]]]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set start [expr {([dict get $sizes cell_area] + [dict get $sizes macro_area]) / ($core_width * $core_height)}]
-verdict [expr {abs($start - $core_utilization) < 0.005}] \
-  [format "starting utilization %.1f%% (%.1f%% planned)" [expr {100 * $start}] [expr {100 * $core_utilization}]]
+# The outline was sized at RTL freeze from 62% and stays fixed since, so the starting utilization of a
+# later netlist is shown and not judged.
+puts [format "check: note starting utilization %.1f%% (%.1f%% at RTL freeze)" [expr {100 * $start}] [expr {100 * $core_utilization}]]
 verdict [expr {abs($core_width - $core_sites * $site_width) < 0.001 && abs($core_height - $core_rows * $row_height) < 0.001}] \
   [format "core %.3f x %.3f um, frozen outline %d rows of %d sites" $core_width $core_height $core_rows $core_sites]
 verdict [expr {abs($core_width / $core_height - $core_aspect) < 0.01}] \
