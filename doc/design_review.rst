@@ -62,7 +62,8 @@ testbench.
        never reset.
      - high
      - Every clock gate's enable is forced on while its domain's reset is
-       asserted, and the minimum reset length counts it.
+       asserted (an enable registered a cycle ahead from the reset's second
+       cycle on), and the minimum reset length counts it.
      - four-state simulation from an unknown start with no control output
        unknown after reset
    * - 6

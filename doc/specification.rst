@@ -136,10 +136,13 @@ across a core reset runs after the clear.
 Each reset leaves through a three-stage synchronizer in its own domain.
 Every flop has a synchronous reset or none, so every flop can be a scan
 flop. Each clock gate's enable is forced on while its domain's reset is
-asserted, so that flops behind a closed gate are reset too. The minimum
+asserted, so that flops behind a closed gate are reset too. The enables of
+the realigners' job banks, the pass-two head FIFO and the result queues are
+registered a cycle ahead of their gates, and those registers reset to open,
+so their gates are forced on from the second cycle of a reset. The minimum
 reset length of 8 cycles covers the three synchronizer stages, the cycle in
-which the reset acts on every flop with its gate forced on, and a margin of
-four cycles.
+which the reset acts on every flop with its gate forced on, the one cycle
+that a registered enable lags, and a margin of three cycles.
 
 Modes
 ^^^^^
