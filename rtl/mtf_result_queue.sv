@@ -38,6 +38,7 @@ module mtf_result_queue #(
   logic [DEPTH-1:0]      read_pointer [SLICES];
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
+  logic [COUNT_BITS-1:0] count_written;
   logic [1:0]            writes;
   logic [WIDTH-1:0]      bank_data [2];
   logic [DEPTH-1:0]      entry_load;
@@ -80,15 +81,17 @@ module mtf_result_queue #(
   // Each enable is a flop, because the write valids come late from the lanes and a gate's clock leads
   // its registers. A gate opens for a free entry that the next cycle's results could take, whichever
   // direction they go, so an entry that opens without a write holds nothing queued. The arbiter's
-  // credits leave a free entry for every write without counting a pop in the same cycle.
+  // credits leave a free entry for every write without counting a pop in the same cycle. A pop's
+  // credit brings its result six cycles later at the earliest, so the full test leaves the late pop
+  // out and counts only what is queued or written now.
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_enable <= '1;
     end else begin
       entry_enable <= '0;
-      if (write_expected != '0 && count_next != COUNT_BITS'(DEPTH)) begin
+      if (write_expected != '0 && count_written != COUNT_BITS'(DEPTH)) begin
         entry_enable <= write_pointer_next;
-        if (WRITE_PORTS == 2 && write_expected == '1 && count_next != COUNT_BITS'(DEPTH - 1)) begin
+        if (WRITE_PORTS == 2 && write_expected == '1 && count_written != COUNT_BITS'(DEPTH - 1)) begin
           entry_enable <= write_pointer_next | {write_pointer_next[DEPTH-2:0], write_pointer_next[DEPTH-1]};
         end
       end
@@ -115,7 +118,8 @@ module mtf_result_queue #(
   end
 
   // move the pointers
-  assign count_next = count + COUNT_BITS'(writes) - COUNT_BITS'(read_pop);
+  assign count_written = count + COUNT_BITS'(writes);
+  assign count_next = count_written - COUNT_BITS'(read_pop);
 
   always_comb begin
     case (writes)
