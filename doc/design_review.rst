@@ -214,3 +214,75 @@ testbench.
        during reset. After a management reset, a new request waits until
        the core's acknowledge of the old one has fallen.
      - bench resets of either domain in each cycle of a register transfer
+
+Changes after RTL freeze
+------------------------
+
+Two changes to the microarchitecture followed the setup misses of runs R31
+and R33, and each was read by one reviewer who had no part in it and was
+given only the specification and the change. The first registers clock gate
+enables a cycle ahead: the realigners hold their two job slots in three
+banks, of which the free one opens, and the pass-two head FIFO and the
+result queues open the entries that the next cycle can write. The second
+gives each egress port two slots and a registered send, so that the sink's
+ready reaches a few flops. The reviewers' faults follow, numbered on from
+the plan's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - 26
+     - A result queue's registered enables waited on the realigner's pop
+       decision in the same cycle, so in a trial synthesis the enable of
+       the mesh-to-access queue missed by 65.6 ps where the old enable had
+       186.6 ps to spare.
+     - medium
+     - The full test counts only the queued entries and this cycle's
+       writes. A pop's credit brings its result six cycles later at the
+       earliest, so no write in the next cycle can need the popped entry.
+     - RTL assertion that every write finds its entry open;
+       ``+test=backpressure``, ``+test=forwarding``, ``+test=stress``
+   * - 27
+     - The mesh-to-access realigner's slot A became a three-way bank
+       multiplexer, whose selects reach about 700 loads each; in a trial
+       synthesis with ideal clocks the worst path from slot A fell from
+       +25.2 to -81.3 ps.
+     - high (trial synthesis)
+     - Judged on the layout, where the buffering of the selects is placed:
+       see the runs named here.
+     - tree stage of run R36, routed timing of run R37
+   * - 28
+     - The bank gates' enable inputs (mesh-to-access realigner) and the
+       pass-two head FIFO's entry enables arrive later than the old
+       enables did (-107.4 and -75.1 ps in the trial synthesis), so the
+       change gains only if each gate's clock leads by more than 130 and
+       180 ps.
+     - medium
+     - Judged on the layout, where the gates' clocks lead and the enables
+       are registers beside the gates.
+     - tree stage of run R36, routed timing of run R37
+   * - 29
+     - A free bank and the head FIFO's free entry are clocked in every
+       cycle, also without traffic, where the old gates opened only on a
+       load.
+     - low
+     - Accepted: the power estimate of the sign-off power check counts it.
+       A gate that opens only when an offer can arrive next cycle is left
+       for later.
+     - sign-off power check of the release run
+   * - 30
+     - In the first cycle of a reset, a registered enable still holds the
+       value from before the reset, so its gate is not forced on in that
+       cycle.
+     - low
+     - The specification's clocks and resets section states the one-cycle
+       lag, and the 8-cycle minimum reset counts it. No flop behind these
+       gates has a reset value.
+     - ``+test=core_reset`` at the minimum length from random start
+       states; four-state reset check
