@@ -225,8 +225,8 @@ enables a cycle ahead: the realigners hold their two job slots in three
 banks, of which the free one opens, and the pass-two head FIFO and the
 result queues open the entries that the next cycle can write. The second
 gives each egress port two slots and a registered send, so that the sink's
-ready reaches a few flops. The reviewers' faults follow, numbered on from
-the plan's.
+ready reaches a few flops. The second change was withdrawn after its
+review. The reviewers' faults follow, numbered on from the plan's.
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +286,25 @@ the plan's.
        gates has a reset value.
      - ``+test=core_reset`` at the minimum length from random start
        states; four-state reset check
+   * - 31
+     - With two slots, every egress output passes a 2:1 multiplexer (and
+       ``tvalid`` a gate) after its register, so no output is registered
+       next to its pin any more, and an output can glitch after the edge.
+     - medium
+     - The change is withdrawn, and the ports keep their output and skid
+       registers. The ``mesh_out_tready`` misses stay open.
+     - run R38 (the port of R33 again)
+   * - 32
+     - The placement step that pulls each output's register to its pin
+       walks through one gate and then buffers only, so it found 334 of the
+       mesh port's 642 slot registers and no register at all for 28 pins.
+     - medium
+     - Withdrawn with the change.
+     - run R38
+   * - 33
+     - The slots' loads doubled the enable fan-out of ``accept`` (642 hold
+       multiplexers a port), and two comments still gave the old tready as
+       the reason why the ports are kept out of clock gating.
+     - low
+     - Withdrawn with the change.
+     - run R38
