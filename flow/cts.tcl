@@ -68,15 +68,15 @@ proc report_sinks {label} {
   }
 }
 
-# Split the large clock gates
+# Split the large and the wide clock gates
 # A gate drives its registers through a subtree of its own, and under a thousand registers that
 # subtree is so deep that the gate's clock arrives 250 ps ahead of theirs, which leaves its enable
-# too little of the cycle. Each gate over the limit is cloned, with the same clock, enable and test
+# too little of the cycle. Each gate over the limits is cloned, with the same clock, enable and test
 # enable, and every copy takes one compact group of the registers, so each subtree stays shallow.
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# A copy whose registers spread over more than the span gets long leaf wires behind small buffers,
+# which the placement estimate prices up to 68 ps early. A group that is too wide is cut at its
+# widest gap, so that sparse registers do not end up as many copies of one or two.
+proc sink_box {sinks} {
   set xs {}
   set ys {}
   foreach iterm $sinks {
@@ -84,11 +84,31 @@ proc split_sinks {sinks limit} {
     lappend xs $x
     lappend ys $y
   }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_sinks {sinks limit span} {
+  lassign [sink_box $sinks] width height
+  set wide [expr {max($width, $height) > $span}]
+  if {[llength $sinks] <= $limit && !$wide} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set keyed [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]
-  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]
+  set keyed [lsort -integer -index 0 $keyed]
+  set cut [expr {[llength $keyed] / 2}]
+  if {$wide} {
+    set widest -1
+    for {set i 1} {$i < [llength $keyed]} {incr i} {
+      set gap [expr {[lindex $keyed $i 0] - [lindex $keyed $i-1 0]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+  }
+  set sorted [lmap entry $keyed {lindex $entry 1}]
+  concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] [split_sinks [lrange $sorted $cut end] $limit $span]
 }
 
 # Collect the clock pins under a net, taking out the buffers that placement put in
@@ -117,8 +137,11 @@ proc gate_sinks {net} {
 }
 
 set gate_limit 32
+set gate_span_microns 40.0
+set gate_span [expr {round($gate_span_microns * $dbu)}]
 set gates_split 0
 set gate_clones 0
+set widest 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -133,10 +156,16 @@ foreach inst [$block getInsts] {
       $iterm connect $output
     }
   }
-  if {[llength $sinks] <= $gate_limit} {
+  if {![llength $sinks]} {
     continue
   }
-  set groups [split_sinks $sinks $gate_limit]
+  set groups [split_sinks $sinks $gate_limit $gate_span]
+  foreach group $groups {
+    set widest [expr {max($widest, [tcl::mathfunc::max {*}[sink_box $group]])}]
+  }
+  if {[llength $groups] == 1} {
+    continue
+  }
   set copy 0
   foreach group $groups {
     set xs {}
@@ -172,7 +201,8 @@ foreach inst [$block getInsts] {
 }
 global_connect
 detailed_placement
-puts "cts: $gates_split clock gates over $gate_limit registers split, $gate_clones copies added"
+puts [format "cts: %d clock gates over %d registers or %.0f um split, %d copies added, widest copy %.1f um" \
+  $gates_split $gate_limit $gate_span_microns $gate_clones [microns $widest]]
 
 # Take the macro clock pins off
 # The tree builder would give the macros a tree of their own, clocked apart from the registers, so
@@ -305,8 +335,10 @@ puts [format "cts: clk registers padded to a mean of %.1f ps" $register_mean]
 # Build the macro branch
 # The macros' clock pins get a balanced branch of their own, hung on the trunk at the foot of the
 # channel and padded at its root to land a lead ahead of the registers. The macros' inputs need 50 ps
-# of hold, and the lead gives part of it back on every flop-to-macro path.
-set macro_lead 30.0
+# of hold, and the lead gives part of it back on every flop-to-macro path. Routed, the registers
+# spread over about 46 ps and the branch over about 24 ps, so the lead is 22 ps rather than 30 to keep
+# the earliest macro pins inside the window.
+set macro_lead 22.0
 set register_mean [mean [register_arrivals clk]]
 set master [[ord::get_db] findMaster $root_buffer]
 set macro_root [odb::dbInst_create $block $master clk_macro_root]
