@@ -139,6 +139,10 @@ proc gate_sinks {net} {
 set gate_limit 32
 set gate_span_microns 40.0
 set gate_span [expr {round($gate_span_microns * $dbu)}]
+
+# The gates on mgmt_clk are cut by count alone. Its 139 registers have a small tree of their own near
+# the pin, which the span does not help.
+set mgmt_net [[$block findBTerm mgmt_clk] getNet]
 set gates_split 0
 set gate_clones 0
 set widest 0
@@ -159,7 +163,8 @@ foreach inst [$block getInsts] {
   if {![llength $sinks]} {
     continue
   }
-  set groups [split_sinks $sinks $gate_limit $gate_span]
+  set span [expr {[[$inst findITerm CLK] getNet] eq $mgmt_net ? 1e12 : $gate_span}]
+  set groups [split_sinks $sinks $gate_limit $span]
   foreach group $groups {
     set widest [expr {max($widest, [tcl::mathfunc::max {*}[sink_box $group]])}]
   }
@@ -325,21 +330,31 @@ proc pad {pin sinks target locations} {
   }
 }
 
-# Pad the trunk
-# The port registers must land inside the port window, so buffers go in at the foot of the channel.
-set register_target 340.0
-set foot [list $channel_x [expr {$core_y0 + 1.0}]]
-set register_mean [pad [get_ports clk] {register_arrivals clk} $register_target [list $foot]]
-puts [format "cts: clk registers padded to a mean of %.1f ps" $register_mean]
+# Size clock cells to bring the mean arrival at the sinks nearest a target
+# A pad moves the sinks by 14 ps or more, so the sizes of the cells ahead of them set the last few ps.
+proc size_to_target {insts sinks target} {
+  foreach inst $insts {
+    set best_master [[$inst getMaster] getName]
+    set best_error [expr {abs([mean [{*}$sinks]] - $target)}]
+    foreach cell $::clock_buffers {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      update_timing
+      set error [expr {abs([mean [{*}$sinks]] - $target)}]
+      if {$error < $best_error} {
+        set best_master $cell
+        set best_error $error
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best_master]
+  }
+  update_timing
+  mean [{*}$sinks]
+}
 
 # Build the macro branch
-# The macros' clock pins get a balanced branch of their own, hung on the trunk at the foot of the
-# channel and padded at its root to land a lead ahead of the registers. The macros' inputs need 50 ps
-# of hold, and the lead gives part of it back on every flop-to-macro path. Routed, the registers
-# spread over about 46 ps and the branch over about 24 ps, so the lead is 22 ps rather than 30 to keep
-# the earliest macro pins inside the window.
-set macro_lead 22.0
-set register_mean [mean [register_arrivals clk]]
+# The macros' clock pins get a balanced branch of their own, hung on the clock port at the foot of the
+# channel ahead of the register tree's root buffers, whose number the builder chooses. The branch is
+# built before the registers are padded, since its root loads the port and moves them by about 3 ps.
 set master [[ord::get_db] findMaster $root_buffer]
 set macro_root [odb::dbInst_create $block $master clk_macro_root]
 set macro_net [odb::dbNet_create $block clk_macro]
@@ -349,7 +364,7 @@ foreach entry $macro_clocks {
   lassign $entry inst pin clock
   [$inst findITerm $pin] connect $macro_net
 }
-[$macro_root findITerm A] connect [[[sta::sta_to_db_inst [lindex $trunk_cells 0]] findITerm A] getNet]
+[$macro_root findITerm A] connect [[$block findBTerm clk] getNet]
 $macro_root setLocation [expr {round($channel_x * $dbu)}] [expr {round(($core_y0 + 1.0) * $dbu)}]
 $macro_root setPlacementStatus PLACED
 global_connect
@@ -360,26 +375,36 @@ update_timing
 proc macro_arrivals {} {
   lmap entry $::macro_clocks {arrival [lindex $entry 0] [lindex $entry 1]}
 }
+
+# Pad the trunk
+# The port registers must land inside the port window, so the trunk's buffers are sized and buffers
+# go in at the foot of the channel. Routed, the registers spread over about 48 ps and land 7 to 14 ps
+# later than the placement estimate, so a mean of 344 ps here keeps the latest under the cap.
+set register_target 344.0
+set foot [list $channel_x [expr {$core_y0 + 1.0}]]
+unset_dont_touch $trunk_cells
+set trunk_insts [lmap cell $trunk_cells {sta::sta_to_db_inst $cell}]
+size_to_target $trunk_insts {register_arrivals clk} $register_target
+pad [get_ports clk] {register_arrivals clk} $register_target [list $foot]
+set trunk_insts [lmap cell [concat $trunk_cells [get_cells -quiet clk_pad*]] {sta::sta_to_db_inst $cell}]
+set register_mean [size_to_target $trunk_insts {register_arrivals clk} $register_target]
+set_dont_touch $trunk_cells
+puts [format "cts: clk registers padded to a mean of %.1f ps with a %s and a %s trunk" $register_mean \
+  {*}[lmap cell $trunk_cells {[[sta::sta_to_db_inst $cell] getMaster] getName}]]
+
+# Pad the macro branch
+# The macros' inputs need 50 ps of hold, and a lead ahead of the registers gives part of it back on
+# every flop-to-macro path. The routed wires move the registers about 10 ps later than the branch,
+# against the placement estimate, so a lead of 14 ps here is about 25 ps once routed. A longer one
+# would put the earliest macro pins below the window. Its pads stay at the foot, because a pad at the mouth of
+# the channel hangs 86 um of wire on the port and delays the registers by 11 ps.
+set macro_lead 14.0
 set macro_target [expr {$register_mean - $macro_lead}]
-set macro_mean [pad [get_pins clk_macro_root/A] macro_arrivals $macro_target [list $foot [list $channel_x $mouth_y]]]
+set macro_mean [pad [get_pins clk_macro_root/A] macro_arrivals $macro_target [list $foot]]
 
 # Size the branch root
-# A pad moves the branch by 15 ps or more, and the lead shares the 60 ps of skew with the registers'
-# own spread, so the root buffer's size sets the last few ps.
+set macro_mean [size_to_target [list $macro_root] macro_arrivals $macro_target]
 set best_master [[$macro_root getMaster] getName]
-set best_error [expr {abs($macro_mean - $macro_target)}]
-foreach cell $clock_buffers {
-  $macro_root swapMaster [[ord::get_db] findMaster $cell]
-  update_timing
-  set error [expr {abs([mean [macro_arrivals]] - $macro_target)}]
-  if {$error < $best_error} {
-    set best_master $cell
-    set best_error $error
-  }
-}
-$macro_root swapMaster [[ord::get_db] findMaster $best_master]
-update_timing
-set macro_mean [mean [macro_arrivals]]
 puts [format "cts: macro clock pins padded to a mean of %.1f ps with a %s root, the registers at %.1f" \
   $macro_mean $best_master $register_mean]
 
