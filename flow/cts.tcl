@@ -140,9 +140,6 @@ set gate_limit 32
 set gate_span_microns 40.0
 set gate_span [expr {round($gate_span_microns * $dbu)}]
 
-# The gates on mgmt_clk are cut by count alone. Its 139 registers have a small tree of their own near
-# the pin, which the span does not help.
-set mgmt_net [[$block findBTerm mgmt_clk] getNet]
 set gates_split 0
 set gate_clones 0
 set widest 0
@@ -163,8 +160,7 @@ foreach inst [$block getInsts] {
   if {![llength $sinks]} {
     continue
   }
-  set span [expr {[[$inst findITerm CLK] getNet] eq $mgmt_net ? 1e12 : $gate_span}]
-  set groups [split_sinks $sinks $gate_limit $span]
+  set groups [split_sinks $sinks $gate_limit $gate_span]
   foreach group $groups {
     set widest [expr {max($widest, [tcl::mathfunc::max {*}[sink_box $group]])}]
   }
@@ -378,9 +374,10 @@ proc macro_arrivals {} {
 
 # Pad the trunk
 # The port registers must land inside the port window, so the trunk's buffers are sized and buffers
-# go in at the foot of the channel. Routed, the registers spread over about 48 ps and land 7 to 14 ps
-# later than the placement estimate, so a mean of 344 ps here keeps the latest under the cap.
-set register_target 344.0
+# go in at the foot of the channel. Routed, the registers spread over about 48 ps and land up to 40 ps
+# after this mean (run R39: 334 to 389 ps from a mean of 348 ps here), so a mean of 334 ps keeps the
+# latest under the cap and the port registers inside the window.
+set register_target 334.0
 set foot [list $channel_x [expr {$core_y0 + 1.0}]]
 unset_dont_touch $trunk_cells
 set trunk_insts [lmap cell $trunk_cells {sta::sta_to_db_inst $cell}]
