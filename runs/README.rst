@@ -52,4 +52,16 @@ R31  final, whole sign-off       0256a98  -54.8     -8,294    -4.6   0 unrouted 
 R32  ECO stage                   scratch  -61.4     n/a       +10.1  n/a         0       n/a         012-routed-timing-eco-and-third-sign-off.rst
 R33  final, whole sign-off       7ed5698  -54.8     -8,294    +5.1   0 unrouted  0       28,100 um2  012-routed-timing-eco-and-third-sign-off.rst
 R34  final                       scratch  -67.8     n/a       +10.2  0 unrouted  0       n/a         012-routed-timing-eco-and-third-sign-off.rst
+R35  final                       d84573e  -74.3     n/a       +10.2  0 unrouted  0       n/a         015-early-enables-and-the-clock-window.rst
+R36  clock tree, route stopped   scratch  +2.4      0         +8.8   n/a         n/a     n/a         015-early-enables-and-the-clock-window.rst
+R37  final                       a31ec7e  -56.7     -41,792   +10.1  0 unrouted  0       n/a         015-early-enables-and-the-clock-window.rst
+R38  ECO stage, stopped          scratch  n/a       n/a       n/a    n/a         n/a     n/a         015-early-enables-and-the-clock-window.rst
+C1   final                       scratch  -37.6     -11,400   +10.0  0 unrouted  0       n/a         015-early-enables-and-the-clock-window.rst
+C2   final                       scratch  -47.7     -4,300    +10.3  0 unrouted  0       n/a         015-early-enables-and-the-clock-window.rst
+G1   detailed route, stopped     scratch  n/a       n/a       n/a    1 edge      151549  n/a         014-power-grid-from-the-current.rst
+G2   final, ir and slack         scratch  -116.7    -26,724   +10.1  0 edges     0       n/a         014-power-grid-from-the-current.rst
+R39  final, slack check          2a02536  -122.1    -5,135    +10.1  0 unrouted  0       29,176 um2  015-early-enables-and-the-clock-window.rst
+R40  ECO stage, stopped          scratch  -133.6    -48,746   +10.1  n/a         n/a     n/a         014-power-grid-from-the-current.rst
+R41  final                       646a556  -124.0    -61,995   +10.1  0 unrouted  0       n/a         015-early-enables-and-the-clock-window.rst
+R42  final, slack check          7e3a196  -116.3    -34,510   +10.0  0 unrouted  0       n/a         015-early-enables-and-the-clock-window.rst
 ===  ==========================  =======  ========  ========  =====  ==========  ======  ==========  ==========================================
