@@ -159,3 +159,32 @@ between them: from the same placement R39 ended at -27.1 ps and R42 at
 -116.3 ps, where the repair left lane 1's SRAM write data from the table
 write path with 420 to 490 ps of wire over 107 to 238 um. The same ends
 read -74.2 ps in R39 before its ECO, which mended them there.
+
+Sign-off's checks on R42
+------------------------
+
+Excerpts are in ``runs/015-sign-off-slack-excerpt.txt``. The slack check
+on R42 reads -104.5 ps at SS on 1,054 of 95,583 endpoints (-19.9 ns in
+all) and -32.7 ps at TT on two, worst on lane 1's client SRAM write data
+from the arbiter's table write register; every hold check in both modes is
+met (+5.0 ps), and electrical passes. R39's layout, judged with R42's
+constraints, reads -30.8 ps on 199 endpoints, so the difference lies in the
+tree and the ECO that followed it, not in the netlist or the placement.
+The source checks on commit 7e3a196 pass (mutants: 29 of 31 caught or
+equivalent over all modules, 17 of 20 in control logic; the survivors are
+those of record 013).
+
+Project checks on R42: ``make cell-shares`` (hold buffers 3.32% of cell
+area, SLVT 17.72% of instances, 71.9% of the core), ``make equivalence
+EQ_STAGE=final`` (pass, 35 s), ``make scan_shift`` on the final database
+(24 chains, pass, 74 s) and ``make reset_xcheck`` pass; ``make
+clock-report`` fails on the clk cap and skew at SS (above) and passes at FF
+(clk 215.0 to 253.9 ps, skew 38.9 ps).
+
+What was not run
+----------------
+
+No whole sign-off judged R35 to R42: LVS, routing, DRC, antennas, the rtl
+check, gate-level simulation, crossings and IR drop stand on R33. The
+clock tree was not reworked below the builder's own tree, whose mean of
+345 ps before any pad keeps the latest registers over the cap.
