@@ -83,6 +83,24 @@ was taken out again.
 G2
 --
 
+G2's grid, against the flow's (pitch of each rail's straps, width):
+
+===========================  ======================  ==========================
+Straps                       Flow                    G2
+===========================  ======================  ==========================
+core M5                      0.12 um every 10.8 um   0.12 um every 2.7 um
+core M6                      0.288 um every 10.8 um  0.288 um every 10.8 um
+core M7                      0.544 um every 21.6 um  0.544 um every 10.8 um
+SRAMs, M5                    0.12 um every 2.4 um    0.12 um every 2.4 um
+register files, M5           0.12 um every 2.4 um    0.312 um every 2.4 um
+register files, M6 and M7    the core's              own: 0.288 um every 5.4 um
+                                                     and 0.544 um every 4.2 um,
+                                                     joined to M8
+===========================  ======================  ==========================
+
+The register files' grid connects M4 to M5, M5 to M6, M6 to M7 (cut pitch
+0.078 um) and M7 to M8, and replaces the core's straps over each file.
+
 G2 keeps M7 at 10.8 um and gives each register file its own M5, M6 and M7
 straps, joined to the chip grid's M8. With M6 straps over a file but no
 M7 of its own, files that no core M7 strap of a rail crossed were left
