@@ -82,8 +82,9 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/mtf_$(corner).lib) $(VIEW_DI
 # Run and commit
 # RUN names the run whose final database is in the build folder, and RUN_COMMIT the commit whose flow
 # made its layout (the run table gives it). COMMIT is the commit of the scripts that write the views.
-RUN ?= R33
-RUN_COMMIT ?= 7ed5698
+# Without them the views name no run and the present commit.
+RUN ?= unnamed
+RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
 COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- 2>/dev/null || echo ', uncommitted changes')
 
 # Clock report
