@@ -179,7 +179,10 @@ area, SLVT 17.72% of instances, 71.9% of the core), ``make equivalence
 EQ_STAGE=final`` (pass, 35 s), ``make scan_shift`` on the final database
 (24 chains, pass, 74 s) and ``make reset_xcheck`` pass; ``make
 clock-report`` fails on the clk cap and skew at SS (above) and passes at FF
-(clk 215.0 to 253.9 ps, skew 38.9 ps).
+(clk 215.0 to 253.9 ps, skew 38.9 ps). ``make handoff RUN=R42
+RUN_COMMIT=7e3a196`` wrote the hand-off folder, and ``make check-views``
+passes on it: six port slacks of the abstract at each corner within 2 ps of
+the flat block's, and every LEF pin in the GDS.
 
 What was not run
 ----------------
