@@ -191,3 +191,11 @@ No whole sign-off judged R35 to R42: LVS, routing, DRC, antennas, the rtl
 check, gate-level simulation, crossings and IR drop stand on R33. The
 clock tree was not reworked below the builder's own tree, whose mean of
 345 ps before any pad keeps the latest registers over the cap.
+
+The floorplan and scan check on R42's placed layout first failed chain 22
+after 440 flops: repair had hung the next flop's scan input on a leaf of the
+mesh parser FIFO read pointer's buffer tree, 15 inverters deep, beyond the
+check's search depth of 12. The scan shift through the final netlist had
+passed all 24 chains. The search now goes 40 repeaters deep, the check
+passes on R42 (24 chains of 1,858 to 1,859 flops), and it fails again on a
+copy of that DEF with the scan input of that flop cut off.

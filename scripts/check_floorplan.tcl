@@ -229,8 +229,10 @@ proc repeater {inst} {
 }
 
 # Find the next chain element behind a net, looking through the buffers that repair put on it
+# Repair can hang a flop's scan input on a far leaf of its neighbour's functional buffer tree (run R42:
+# 15 inverters behind a FIFO read pointer), so the search goes 40 repeaters deep.
 proc next_link {net depth} {
-  if {$depth > 12} {
+  if {$depth > 40} {
     return {}
   }
   set behind {}
@@ -259,7 +261,7 @@ proc reaches_port {net port depth} {
   if {[$port getNet] eq $net} {
     return 1
   }
-  if {$depth > 12} {
+  if {$depth > 40} {
     return 0
   }
   foreach iterm [sinks $net] {
