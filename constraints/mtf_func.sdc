@@ -73,14 +73,5 @@ set scan_in [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
 set_input_delay {*}$core_edge -max 100 $scan_in
 set_input_delay {*}$core_edge -min 0 $scan_in
-
-# Drop setup from the scan inputs under sign-off
-# Sign-off holds scan_en at 0 in this mode, so no flop takes its scan input and the scan inputs reach
-# no state. The equivalence proof holds scan_en at 0 and finds every register and output of the netlist
-# equal to the RTL, which has no path from scan_in. The shift mode times these paths in full, and hold
-# stays checked here. The flow leaves scan_en free and times them, as it does the test pins.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_false_path -setup -from $scan_in
-}
 set_output_delay {*}$core_edge -max 100 $scan_out
 set_output_delay {*}$core_edge -min 0 $scan_out
