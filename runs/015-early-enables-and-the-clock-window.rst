@@ -167,9 +167,17 @@ Excerpts are in ``runs/015-sign-off-slack-excerpt.txt``. The slack check
 on R42 reads -104.5 ps at SS on 1,054 of 95,583 endpoints (-19.9 ns in
 all) and -32.7 ps at TT on two, worst on lane 1's client SRAM write data
 from the arbiter's table write register; every hold check in both modes is
-met (+5.0 ps), and electrical passes. R39's layout, judged with R42's
-constraints, reads -30.8 ps on 199 endpoints, so the difference lies in the
-tree and the ECO that followed it, not in the netlist or the placement.
+met (+5.0 ps), and electrical passes. R39's layout read -110.3 ps on the
+scan input path and -30.8 ps on its other 199 ends, so the difference lies
+in the tree and the ECO that followed it, not in the netlist or the
+placement.
+
+The exception that dropped setup from the scan inputs under sign-off
+(commit 7e3a196) was taken out again (commit 4fa0d07): sign-off's early run
+on R42's placement failed its constrained check, since the exception left
+the crossing from ``scan_in[0]`` into ``u_reg_cdc.reg_rdata[4]`` without a
+bound. The flow never read it, so R42 is the flow of that commit too; the
+slack check on R42 was run again without it (below).
 The source checks on commit 7e3a196 pass (mutants: 29 of 31 caught or
 equivalent over all modules, 17 of 20 in control logic; the survivors are
 those of record 013).
