@@ -164,7 +164,7 @@ Sign-off's checks on R42
 ------------------------
 
 Excerpts are in ``runs/015-sign-off-slack-excerpt.txt``. The slack check
-on R42 reads -104.5 ps at SS on 1,054 of 95,583 endpoints (-19.9 ns in
+on R42 reads -104.5 ps at SS on 1,054 of 95,607 endpoints (-19.9 ns in
 all) and -32.7 ps at TT on two, worst on lane 1's client SRAM write data
 from the arbiter's table write register; every hold check in both modes is
 met (+5.0 ps), and electrical passes. R39's layout read -110.3 ps on the
@@ -176,8 +176,10 @@ The exception that dropped setup from the scan inputs under sign-off
 (commit 7e3a196) was taken out again (commit 4fa0d07): sign-off's early run
 on R42's placement failed its constrained check, since the exception left
 the crossing from ``scan_in[0]`` into ``u_reg_cdc.reg_rdata[4]`` without a
-bound. The flow never read it, so R42 is the flow of that commit too; the
-slack check on R42 was run again without it (below).
+bound. The flow never read it, so R42 is the flow of that commit too. The
+slack check on R42, run again without it, gives the same figures (-104.5 ps
+on 1,054 of 95,607 endpoints, -19.9 ns, hold +5.0 ps): R42's scan input
+paths meet setup.
 The source checks on commit 7e3a196 pass (mutants: 29 of 31 caught or
 equivalent over all modules, 17 of 20 in control logic; the survivors are
 those of record 013).
