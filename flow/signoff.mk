@@ -6,6 +6,10 @@ SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CHECK_DIR ?= build/signoff-checks
 
+# Pin the thread count of the rebuild
+# The placer and router give a different layout for each thread count, and the runs in runs/ use 12.
+SIGNOFF_THREADS ?= 12
+
 # The checks call make through this name, so that make -n prints the whole sequence without running
 # any of it.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
@@ -41,7 +45,7 @@ space := $(empty) $(empty)
 signoff:
 	@mkdir -p $(SIGNOFF_CHECK_DIR)
 	@passed=0; total=0; open=""; \
-	$(call check,rebuild to GDS,$(SIGNOFF_MAKE) final gds && ls -l $(BUILD)/final.def $(BUILD)/final.gds,final\.gds,^(stage|final|gds)) \
+	$(call check,rebuild to GDS,$(SIGNOFF_MAKE) final gds THREADS=$(SIGNOFF_THREADS) && ls -l $(BUILD)/final.def $(BUILD)/final.gds,final\.gds,^(stage|final|gds)) \
 	built=$$status; \
 	if [ $$built -eq 0 ]; then \
 	  $(call check,sign-off command,signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS),^SIGNOFF $(if $(SIGNOFF_ONLY),(PASS|PARTIAL),PASS),^(PASS|FAIL|ERROR|N/A) |^SIGNOFF ) \
