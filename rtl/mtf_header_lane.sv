@@ -118,12 +118,12 @@ module mtf_header_lane (
   assign table_client = table_valid & ~table_op.clear & (table_op.table_id == TABLE_CLIENT);
   assign table_peer = table_valid & ~table_op.clear & (table_op.table_id == TABLE_PEER);
   assign table_ap = table_valid & ~table_op.clear & (table_op.table_id == TABLE_AP);
-  assign table_data_load = (table_peer | table_ap) & table_op.write;
+  assign table_data_load = ((table_peer | table_ap) & table_op.write) | table_clear;
   assign table_client_macro = {table_op.index[1:0], table_op.index[10]};
 
   // drive the client macros
   assign client_address = table_valid ? (table_op.clear ? table_op.index[7:0] : table_op.index[9:2]) : set_index[7:0];
-  assign client_write_data = table_op.clear ? '0 : table_op.data[127:0];
+  assign client_write_data = table_op.data[127:0];
 
   for (genvar k = 0; k < 8; k++) begin : g_client
     assign client_enable[k] = (head_lookup & (set_index[8] == 1'(k % 2))) | table_clear | (table_client & (table_client_macro == 3'(k)));
@@ -238,6 +238,8 @@ module mtf_header_lane (
   end
 
   // hold peer and AP write data for cycle 2
+  // A clear loads the zero data of its op too, so the macros' write data come straight from these
+  // registers and the clear flag drives no gate on each of their 768 bits.
   mtf_clock_gate u_table_data_gate (
     .clk         (clk),
     .enable      (table_data_load | rst),
@@ -458,7 +460,7 @@ module mtf_header_lane (
       .enable     (peer_enable),
       .write      (peer_write),
       .address    (peer_address),
-      .write_data (stage2_table_clear ? '0 : table_data[128*k +: 128]),
+      .write_data (table_data[128*k +: 128]),
       .read_data  (peer_read_data[k])
     );
   end
@@ -476,7 +478,7 @@ module mtf_header_lane (
       .enable     (ap_enable[k]),
       .write      (ap_write[k]),
       .address    (ap_address),
-      .write_data (stage2_table_clear ? '0 : table_data[128*(k % 2) +: 128]),
+      .write_data (table_data[128*(k % 2) +: 128]),
       .read_data  (ap_read_data[k])
     );
   end
@@ -971,6 +973,29 @@ module mtf_header_lane (
   endproperty
 
   assert property (table_ops_spaced);
+
+  // keep the data of a clear at zero
+  // The macros take a clear's write data unmasked, from the table controller through the slot.
+  property clear_data_zero;
+    @(posedge clk) disable iff (rst || !checks_armed) (table_valid & table_op.clear) |-> (table_op.data == '0);
+  endproperty
+
+  assert property (clear_data_zero);
+
+  // keep clears and other table ops a slot apart
+  // A clear loads table_data in the slot where a write of the slot before would still need its data
+  // for stage 2, and a write after a clear would replace the zeros before the clear's stage 2. Clears
+  // come only after a core reset, and the table controller waits six cycles after the last one.
+  property clear_data_held;
+    @(posedge clk) disable iff (rst || !checks_armed) (table_valid & table_op.clear) |=> ~(table_valid & ~table_op.clear);
+  endproperty
+
+  property write_data_held;
+    @(posedge clk) disable iff (rst || !checks_armed) (table_valid & ~table_op.clear) |=> ~(table_valid & table_op.clear);
+  endproperty
+
+  assert property (clear_data_held);
+  assert property (write_data_held);
 
   // keep heads out of table slots
   property slot_exclusive;
