@@ -33,3 +33,15 @@ proc write_failing_paths {file count} {
 proc mend_router_markers {} {
   return [finish_route -verbose]
 }
+
+# widen_late_nets FACTOR: let setup repair on the global routes give long late nets a rule that keeps
+# the next tracks free and widens them up to FACTOR times from the third signal layer up
+proc widen_late_nets {factor} {
+  set_opt_config -wide_late_nets $factor
+}
+
+# close_reachable_ends: let setup repair go on past an end that it cannot meet, and close the ends
+# within reach while it holds the worst slack
+proc close_reachable_ends {} {
+  set_opt_config -close_reachable 1
+}
