@@ -21,6 +21,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   # The repair mends limits, setup and hold on the extracted wires, routes the touched nets again,
   # extracts again and takes back any round that loses. The hold buffer is free for it alone.
   unset_dont_use $hold_cells
+  close_reachable_ends
   repair_routed_setup_and_hold $hold_margin $rules
   set_dont_use $hold_cells
   check_placement

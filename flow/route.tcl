@@ -19,6 +19,15 @@ report_worst_slack -min
 # tracks (run R24), setup repair followed by hold repair was taken back whole (RSZ-9930) and left -304 ps on
 # the global routes; hold, setup and hold left -147 ps (run R25).
 global_route -start_incremental
+
+# Widen long late nets and close what is within reach
+# In run R42 the worst ends at sign-off sat behind wires of up to 640 um on M6 and M7 with 1 ns of
+# slew at the macro pins, and the repair stopped at one end that it could not meet while 3,500 others
+# missed. Twice the width on long late nets and repair past that end took the ECO from -116.3 to
+# -85.9 ps on the same placement (record 016).
+widen_late_nets 2
+close_reachable_ends
+
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
