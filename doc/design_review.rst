@@ -226,7 +226,14 @@ banks, of which the free one opens, and the pass-two head FIFO and the
 result queues open the entries that the next cycle can write. The second
 gives each egress port two slots and a registered send, so that the sink's
 ready reaches a few flops. The second change was withdrawn after its
-review. The reviewers' faults follow, numbered on from the plan's.
+review. A third change, after run R42, takes the table write data to the
+macros unmasked: a clear's op already carries zero data, and the header
+lane now loads that zero into its peer and AP data register too, so the
+clear flag no longer drives a gate on every write data bit. Its reviewer
+found one fault (case 34) and worked the clear sequence, host commands on
+the first ready cycle, resets in each cycle of a write and in the clear,
+and both new assertions, which fired on lane-level violations. The
+reviewers' faults follow, numbered on from the plan's.
 
 .. list-table::
    :header-rows: 1
@@ -308,3 +315,15 @@ review. The reviewers' faults follow, numbered on from the plan's.
      - low
      - Withdrawn with the change.
      - run R38
+   * - 34
+     - A host peer or AP write followed in the next slot by a clear: the
+       clear now loads zeros into the lane's data register before the
+       write's stage 2, so the entry is written with zeros. No assertion
+       stated the order. Clears come only after a core reset, which clears
+       the slot and stage flags of any write in flight, so the case cannot
+       arise in the block.
+     - low
+     - An assertion (``write_data_held``) rejects a clear in the slot after
+       any other table op, beside ``clear_data_held`` for the reverse order,
+       and the comment above them gives the reason.
+     - bench runs with the assertions on (sign-off bench check); run R44
