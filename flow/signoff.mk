@@ -7,8 +7,8 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_CHECK_DIR ?= build/signoff-checks
 
 # Pin the thread count of the rebuild
-# The placer and router give a different layout for each thread count, and the runs in runs/ use 12.
-SIGNOFF_THREADS ?= 12
+# The layout is rebuilt at the thread count of run R44, so that the rebuild repeats that run.
+SIGNOFF_THREADS ?= 8
 
 # The checks call make through this name, so that make -n prints the whole sequence without running
 # any of it.
