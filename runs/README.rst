@@ -64,4 +64,10 @@ R39  final, slack check          2a02536  -122.1    -5,135    +10.1  0 unrouted 
 R40  ECO stage, stopped          scratch  -133.6    -48,746   +10.1  n/a         n/a     n/a         014-power-grid-from-the-current.rst
 R41  final                       646a556  -124.0    -61,995   +10.1  0 unrouted  0       n/a         015-early-enables-and-the-clock-window.rst
 R42  final, slack check          7e3a196  -116.3    -34,510   +10.0  0 unrouted  0       n/a         015-early-enables-and-the-clock-window.rst
+R43  make signoff, stopped       048a6fb  -116.3    -34,510   +10.0  0 unrouted  0       29,106 um2  016-table-clear-and-late-nets.rst
+E0   final, from R42's tree      scratch  -116.3    -34,510   +10.0  0 unrouted  0       n/a         016-table-clear-and-late-nets.rst
+E1   final, from R42's tree      scratch  -80.3     -38,234   +10.2  0 unrouted  0       n/a         016-table-clear-and-late-nets.rst
+E2   final, from R42's tree      scratch  -85.9     -26,253   +10.1  0 unrouted  0       n/a         016-table-clear-and-late-nets.rst
+R44  final                       29327ae  -65.2     -5,817    +10.1  0 unrouted  0       29,205 um2  016-table-clear-and-late-nets.rst
+R45  make signoff, release 1.0   01af938  -60.0     -3,029    +7.0   0 unrouted  0       29,205 um2  016-table-clear-and-late-nets.rst
 ===  ==========================  =======  ========  ========  =====  ==========  ======  ==========  ==========================================
