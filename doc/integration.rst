@@ -5,9 +5,9 @@ The chip holds four copies of ``mtf``, one for each mesh uplink. Each copy is
 a hardened block of 367.20 by 283.77 um (from run R35 on) in the ASAP7 kit, delivered as GDS,
 LEF abstract, Liberty models at the slow, typical and fast corners, routed netlist,
 SPEF at both corners and SDC, all built by ``make handoff``. The block is
-not signed off yet (see the last section). Figures below name the run that
-made them. They come from run R33 (commit 7ed5698) and will be replaced by
-those of the release run.
+not signed off (see the last section). Figures below name the run that
+made them. They come from run R45, the run of release 1.0, which ``make
+signoff`` built from a clean checkout of commit 01af938.
 
 Hand-off views
 --------------
@@ -46,7 +46,7 @@ them too. The SDC files hold the port budgets against a reference pin inside
 the block, as the block's final timing read them.
 
 Each model carries the block's own clock tree as clock tree path arcs on its
-clock pins (282 to 392 ps on ``clk`` at SS). Time the block on propagated
+clock pins (287 to 405 ps on ``clk`` at SS, over the range of input slew). Time the block on propagated
 clocks, because on an ideal clock the timer counts those arcs against you,
 and every setup slack through the model then reads 282 ps short. Clock the
 neighbours' port registers at the block's mean insertion, which the clock
@@ -60,17 +60,17 @@ rectangle of the abstract as a pin shape on the same layer and place in the
 GDS, and every M8 and M9 shape of the GDS under the abstract's obstructions
 or pins. Both sides are timed without the ports' driving cells, as the
 models are written, so the slacks are not the block's sign-off figures. On
-run R33 it gave:
+run R45 it gave:
 
 ===================  =====  ==========  ==========  ==========  ==========
 Input                Check  Flat, SS    Model, SS   Flat, FF    Model, FF
 ===================  =====  ==========  ==========  ==========  ==========
-``acc_in_tdata[0]``  setup  205.58 ps   205.58 ps   302.85 ps   302.85 ps
-``acc_in_tdata[0]``  hold   61.73 ps    61.73 ps    19.12 ps    19.12 ps
-``mesh_out_tready``  setup  -35.66 ps   -35.66 ps   118.02 ps   118.02 ps
-``mesh_out_tready``  hold   86.44 ps    86.43 ps    39.36 ps    39.36 ps
-``reg_wdata[0]``     setup  1909.74 ps  1909.74 ps  2041.71 ps  2041.71 ps
-``reg_wdata[0]``     hold   117.30 ps   117.31 ps   48.06 ps    48.06 ps
+``acc_in_tdata[0]``  setup  216.28 ps   216.29 ps   307.73 ps   307.73 ps
+``acc_in_tdata[0]``  hold   52.82 ps    52.83 ps    16.63 ps    16.63 ps
+``mesh_out_tready``  setup  12.99 ps    12.99 ps    136.49 ps   136.49 ps
+``mesh_out_tready``  hold   41.76 ps    41.77 ps    19.98 ps    19.97 ps
+``reg_wdata[0]``     setup  1976.74 ps  1976.75 ps  2072.36 ps  2072.36 ps
+``reg_wdata[0]``     hold   68.05 ps    68.04 ps    23.95 ps    23.95 ps
 ===================  =====  ==========  ==========  ==========  ==========
 
 All 1,562 pin rectangles of the abstract are pin shapes of the GDS, none is
@@ -99,8 +99,9 @@ its edge, layers and the span of its pins along the edge.
 Power
 -----
 
-The block draws about 0.42 W (417 mW in the sign-off power check of R33,
-an estimate because the macro power is assumed). Its supply pins are the M9
+The block draws about 0.43 W (431 mW in the sign-off power check of R45 at
+TT on the workload run, of which the macros count 352 mW; an estimate,
+because the macro power is assumed). Its supply pins are the M9
 straps above, one VDD and one VSS strap every 5.4 um, and its static drop
 was judged with the chip feeding them from a bump array. Your bump array
 must feed the block in the same way, or better:
@@ -119,7 +120,7 @@ timing), and ``scripts/power_sources.py`` derives them from the grid.
 The block's budget for static drop is 3% of the supply on each rail,
 counted from those pads to the cells. The drop of your package, bumps and
 any grid above the pads adds to it, so your own budget is the chip's limit
-less the block's 3%. Run R33 measures 7.26% on VDD and 8.05% on VSS, so
+less the block's 3%. Run R45 measures 7.30% on VDD and 7.56% on VSS, so
 until that is closed you must plan with the measured figures. Both rest on
 the assumed macro power and are estimates.
 
@@ -130,16 +131,18 @@ Drive ``clk`` at 680 ps and ``mgmt_clk`` at 4 ns, with no phase relation
 between them. Both are modelled as driven by a ``BUFx8_ASAP7_75t_L`` leaf
 buffer of the chip tree, so do not drive them more weakly.
 
-Inside the block every flop and macro clock pin is meant to sit at most
-380 ps after its clock pin, and the port registers between 320 and 380 ps.
+Inside the block every flop and macro clock pin sits at most 380 ps after
+its clock pin (375.4 ps at most in R45 at SS, with 50.1 ps of skew), and the
+port registers between 320 and 380 ps. ``mtf_clock_report.txt`` in the
+hand-off folder lists every sink at SS and FF.
 Every port budget counts from the mean clock arrival at the port registers.
 Balance each neighbour's port registers to that arrival.
 
 ==============  ===================  =================  ==================
 Clock           Port registers (ps)  Mean arrival (ps)  Run
 ==============  ===================  =================  ==================
-``clk``         336.6 to 364.7       349.4              R33, SS
-``mgmt_clk``    334.7 to 341.3       337.9              R33, SS
+``clk``         329.0 to 365.9       346.0              R45, SS
+``mgmt_clk``    335.6 to 337.6       336.6              R45, SS
 ==============  ===================  =================  ==================
 
 The external delay of each port group is the part of the period that your
@@ -191,8 +194,8 @@ lost.
 Test
 ----
 
-The block has 24 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,768
-or 1,769 flops each in R33's routed netlist. To shift, drive ``test_mode``
+The block has 24 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,858
+or 1,859 flops each in R45's routed netlist. To shift, drive ``test_mode``
 and ``scan_en`` to 1 and both clocks at 200 MHz, in phase, from the tester.
 In shift every port has 2 ns of the 5 ns period outside the block.
 ``test_mode`` bypasses the reset synchronizers, so the reset pins control
@@ -218,19 +221,21 @@ the memories' own layouts must be merged in before it is complete.
 What is not signed off
 ----------------------
 
-Sign-off of R33 ends ``SIGNOFF OPEN``: 26 checks pass, and setup and static
-IR drop stay open. The project's own clock report adds the insertion cap and
-the skew. Each item stands in ``signoff/pending``.
+Sign-off of R45 ends ``SIGNOFF OPEN``: 26 checks pass, and setup and static
+IR drop stay open. The project's own checks (clock report, cell shares,
+scan shift, equivalence, four-state reset) pass. Each open item stands in
+``signoff/pending``.
 
 =======================================  ==========  ====================================  ======
 Item                                     Target      Measured                              Run
 =======================================  ==========  ====================================  ======
-setup at SS, functional mode             0 ps        -54.8 ps, 467 endpoints               R33
-static IR drop, VDD and VSS              3%          7.26% and 8.05% (estimates)           R33
-clock insertion, flops and macro pins    380 ps      417.1 ps, 138 sinks above 380 ps      R33
-skew over flops and macro clock pins     60 ps       108.2 ps                              R33
+setup at SS, functional mode             0 ps        -60.0 ps, 176 endpoints (estimate)    R45
+setup at TT, functional mode             0 ps        -5.6 ps, 1 endpoint (estimate)        R45
+static IR drop, VDD and VSS              3%          7.30% and 7.56% (estimates)           R45
 =======================================  ==========  ====================================  ======
 
-Hold is met at every corner in both modes (worst +5.1 ps, R33), and the
-port registers lie inside their window. The known risks of the design,
-measured on R33, are in the specification (Known risks).
+The worst setup paths start at a macro, so they rest on the typical-only
+macro view. Hold is met at every corner in both modes (worst +7.0 ps, R45),
+every flop and macro clock pin lies under the insertion cap, and the port
+registers lie inside their window. The known risks of the design, measured
+on R45, are in the specification (Known risks).
