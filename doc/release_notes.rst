@@ -1,0 +1,94 @@
+Whimbrel-MTF release notes
+==========================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 01af938 and run R45, which ``make signoff`` built
+from a clean checkout of that commit. The block is **not signed off**: the
+sign-off command ends ``SIGNOFF OPEN`` with 26 checks passed, and the open items are listed below and in
+``signoff/pending``. The hand-off views in ``build/mtf/handoff/`` are made
+by ``make handoff RUN=R45 RUN_COMMIT=01af938`` on that build.
+
+Changes since RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit e2b8c41. Three changes followed, each with the
+report that called for it, and the design review lists what their reviewers
+found (cases 26 to 34).
+
+* The parsers give their header offsets as constant tables, so that the
+  sign-off rtl check can read the RTL. The synthesized netlist did not
+  change.
+* The realigners, the pass-two head FIFO and the result queues register
+  their clock gate enables a cycle ahead, and the realigners hold their job
+  slots in three banks. This removed the enable misses of runs R31 and R33.
+* The header lanes take the table write data to the macros unmasked, since
+  a clear's op carries zero data, so the clear flag no longer drives a gate
+  on each write data bit (run R42's worst ends).
+
+The flow gained, in this order: register files placed between the M3 and
+M5 tracks, hold repair before setup on the global routes, a timing ECO on
+the extracted wires with the router's markers mended, a hold ECO in the
+``shift`` mode, the outline frozen within the specification's die area,
+a clock tree whose gate copies are cut by span and whose macro branch
+leaves the clock port, wider long late nets and repair past an unreachable
+end on the global routes, the hand-off views, the clock report and
+``make signoff``.
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ======================  ==============================
+Figure                              Target                  Run R45
+==================================  ======================  ==============================
+setup at SS, TT and FF (func)       0 ps                    -60.0, -5.6 and +6.9 ps
+hold, both modes, all corners       0 ps                    +7.0 ps
+clock insertion at most (SS)        380 ps                  375.4 ps
+skew over flops and macro pins      60 ps                   50.1 ps SS, 34.7 ps FF
+port registers (SS)                 320 to 380 ps           329.0 to 365.9 ps
+static IR drop, VDD and VSS         3%                      7.30% and 7.56%
+hold buffers, SLVT instances        under 7%, at most 35%   4.19%, 15.73%
+utilization of the core             under 78%               72.0%
+power at TT, workload run           no limit                431 mW (352 mW of macros)
+router markers, DRC, LVS            none                    none
+throughput                          1000 beats a kcycle     1000
+==================================  ======================  ==============================
+
+Every figure through a macro is an estimate, because the macros have a
+typical view only. The run's records are ``runs/016-table-clear-and-late-nets.rst``
+and the excerpts beside it.
+
+Open items
+~~~~~~~~~~
+
+* Setup at SS: -60.0 ps on 176 of 95,506 endpoints (-3.0 ns in all), and
+  -5.6 ps at TT on one. The worst paths read a peer macro in lane 1 and
+  compute the header sum of stage 4 in the same cycle. Cycle 1 of the lane
+  (client read, key compare and way select) and the mesh-to-access
+  realigner's 241 um hop from its FIFO to its output queue are next.
+* Static IR drop: 7.30% on VDD and 7.56% on VSS against 3%. A grid planned
+  from the current met it on an earlier layout but cost setup there, and is
+  not in the flow.
+* ``make signoff`` fails on the sign-off command alone, for these two items.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* A host-bound frame from the access side waits for the mesh-to-access
+  path's current frame to end, and the mesh-bound access frames behind it
+  wait too (interface guide, ordering table). The throughput figure is for
+  traffic without host-bound frames.
+* A core register request that is pending across a core reset is carried
+  out after the clear, and one that had run but was not yet acknowledged
+  runs a second time. A table command after a core reset writes an empty
+  entry, so the tables must be written again after every core reset.
+* Every macro is an abstract with a typical view only. Every slack through
+  a macro, the Liberty models, the power figure and the static drop rest on
+  that view and are estimates. The GDS holds each macro as an empty cell.
+* The sign-off power and IR checks add the specification's macro power to
+  the power that each macro's view already states (``limits_macro_mw`` in
+  ``signoff/pending``), so the drop is judged at about three times the
+  specification's macro power.
+* Only the two-lane build (``NUM_LANES = 2``) is simulated and laid out.
+  The one-lane size that the specification accepts is not tested.
