@@ -152,4 +152,8 @@ What was not run
 
 No sign-off slack check judged E0 to E2 or R44 on its own; R45's whole
 run judged R44's layout. The grid of record 014 was not tried on the new
-layout. CI has not run on commit 01af938 before the landing.
+layout. CI in a fresh clone of the release's successor commit (same flow) failed
+its routed layout check on the route stage's hold slack, -1.36 ps by the
+flow's timing, which R42's route stage had not shown (+8.9 ps). The ECO
+stage repairs it to +10.1 ps, and sign-off meets every hold check, so it is
+listed as ``hold_slack`` in ``signoff/pending``.
