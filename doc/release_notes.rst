@@ -68,8 +68,8 @@ Open items
   (client read, key compare and way select) and the mesh-to-access
   realigner's 241 um hop from its FIFO to its output queue are next.
 * Static IR drop: 7.30% on VDD and 7.56% on VSS against 3%. A grid planned
-  from the current met it on an earlier layout but cost setup there, and is
-  not in the flow.
+  from the current read 2.69% and 3.09% on an earlier layout but cost setup
+  there, and is not in the flow.
 * ``make signoff`` fails on the sign-off command alone, for these two items.
 
 Known limitations
