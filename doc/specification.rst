@@ -271,6 +271,14 @@ of each rail. In the chip the block's share of the drop adds to the chip
 grid's own, so the budget for the block alone is its part of the chip's
 limit.
 
+The core carries one strap of each rail every 5.4 um on M5 and every
+10.8 um on M6 and M7. The cells reach M5 over 18 nm rails on M1 and M2,
+whose drop sets the M5 pitch, and a closer pitch than 5.4 um left global
+routing short of tracks across the middle band. Each register file has a
+grid of its own, with 0.312 um M5 straps every 2.4 um, M6 every 5.4 um and
+M7 every 4.2 um, joined straight to M8, because sign-off counts about
+14 mA for each file on 281 um2.
+
 The chip grid's M8 and M9 straps are 1.6 um wide, one of each rail every
 5.4 um on both layers, with VSS 2.7 um beside VDD. M8 and M9 are 0.40 ohm a
 square and at most 2 um wide, and the block draws about 0.42 W on 0.10 mm2,

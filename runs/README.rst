@@ -70,4 +70,8 @@ E1   final, from R42's tree      scratch  -80.3     -38,234   +10.2  0 unrouted 
 E2   final, from R42's tree      scratch  -85.9     -26,253   +10.1  0 unrouted  0       n/a         016-table-clear-and-late-nets.rst
 R44  final                       29327ae  -65.2     -5,817    +10.1  0 unrouted  0       29,205 um2  016-table-clear-and-late-nets.rst
 R45  make signoff, release 1.0   01af938  -60.0     -3,029    +7.0   0 unrouted  0       29,205 um2  016-table-clear-and-late-nets.rst
+G3   global route, stopped       scratch  n/a       n/a       n/a    22 edges    n/a     n/a         017-grid-for-the-rails.rst
+G4   final, ir and slack         scratch  -38.3     -3,365    +2.4   0 unrouted  0       n/a         017-grid-for-the-rails.rst
+G5   global route, stopped       scratch  n/a       n/a       n/a    1 edge      n/a     n/a         017-grid-for-the-rails.rst
+G6   route stage, stopped        scratch  -277.0    -191,071  +2.0   0 edges     66      n/a         017-grid-for-the-rails.rst
 ===  ==========================  =======  ========  ========  =====  ==========  ======  ==========  ==========================================
