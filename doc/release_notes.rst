@@ -1,6 +1,19 @@
 Whimbrel-MTF release notes
 ==========================
 
+Since release 1.0
+-----------------
+
+Since release 1.0 the flow has changed only in the power grid (commit
+d459467): M5 straps every 5.4 um and M7 every 10.8 um in the core, and a
+grid of its own over each register file. Run R46, ``make signoff`` from a
+clean checkout of that commit, reads 3.45% of static drop on VDD and 3.86%
+on VSS (release 1.0: 7.30% and 7.56%) and -38.3 ps of setup at SS (release
+1.0: -60.0 ps), with hold met at +2.4 ps. Its clock report misses the 380
+ps cap (390.9 ps) and the 60 ps skew (64.2 ps) at SS, which release 1.0
+meets, so no new release is made from it. Record 017 in ``runs/`` gives the
+runs.
+
 Release 1.0
 -----------
 

@@ -124,3 +124,39 @@ threads. Its first global route left 8,652 tracks above 115% (G4: 6,161),
 and its route stage ended with 66 markers and -277.0 ps of setup, TNS
 -191.1 ns, by the flow's timing (G4: 0 markers, -137.2 ps, -57.0 ns). It
 was stopped in the ECO stage, and its drop was not measured by sign-off.
+
+Run R46
+-------
+
+R46 is ``make signoff`` from a clean checkout of commit d459467, whose
+flow carries grid C. Its rebuild at 8 threads wrote the same grid, placed,
+tree, route, ECO and final DEFs as G4 (same SHA-256 at every stage), so
+G4's figures above stand for it.
+
+==============================  ======================  ======================
+Figure                          R45                     R46
+==============================  ======================  ======================
+sign-off setup at SS, TT, FF    -60.0, -5.6, +6.9 ps    -38.3, +67.2, +90.9 ps
+sign-off hold, worst            +7.0 ps                 +2.4 ps (func, FF)
+sign-off drop, VDD and VSS      7.30%, 7.56%            3.45%, 3.86%
+clock insertion at SS           325.3 to 375.4 ps       326.7 to 390.9 ps
+clk skew at SS and FF           50.1, 34.7 ps           64.2, 42.4 ps
+port registers at SS            329.0 to 365.9 ps       329.9 to 372.3 ps
+hold buffers, SLVT              4.19%, 15.73%           4.60%, 20.54%
+utilization of the core         72.0%                   72.4%
+==============================  ======================  ======================
+
+The clock report now misses at SS: 138 clk registers over 380 ps, the
+latest 390.9 ps, and 64.2 ps of skew. The tree is built the same way, but
+on the placement that came with the new grid its sinks moved by -29 to
++53 ps against R45's (mean +4.2 ps). The 138 late sinks read 352.2 ps on
+average in R45, at most 374.0 ps, and sit in the mesh-to-access result
+queue, its realigner, the lanes and the mesh parser. R45's pass was
+within 4.6 ps of the cap, so the tree builder's own tree, near 345 ps
+before any pad, leaves the window with little room (record 015). At FF
+the skew is met (42.4 ps).
+
+``make handoff RUN=R46 RUN_COMMIT=d459467`` and ``make check-views``
+pass on R46. ``make known-risks`` gives 4.60% of hold buffers and the
+worst payload hop at -1.7 ps (the mesh-to-access realigner's queue into
+the access port, 282.9 um).
