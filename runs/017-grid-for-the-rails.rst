@@ -156,6 +156,14 @@ within 4.6 ps of the cap, so the tree builder's own tree, near 345 ps
 before any pad, leaves the window with little room (record 015). At FF
 the skew is met (42.4 ps).
 
+``make signoff`` ended with 5 of its 8 checks passed: the sign-off
+command (ir and slack open) and the clock report failed, and so did the
+equivalence check, which stopped without an answer because the disk was
+full when the checker wrote its certificate. Once scratch builds were
+removed, ``make equivalence EQ_STAGE=final`` on the same database passed
+in 27 s. The cell shares, utilization, scan shift and four-state reset
+check passed (``017-make-signoff-excerpt-r46.txt``).
+
 ``make handoff RUN=R46 RUN_COMMIT=d459467`` and ``make check-views``
 pass on R46. ``make known-risks`` gives 4.60% of hold buffers and the
 worst payload hop at -1.7 ps (the mesh-to-access realigner's queue into

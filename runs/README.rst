@@ -74,4 +74,5 @@ G3   global route, stopped       scratch  n/a       n/a       n/a    22 edges   
 G4   final, ir and slack         scratch  -38.3     -3,365    +2.4   0 unrouted  0       n/a         017-grid-for-the-rails.rst
 G5   global route, stopped       scratch  n/a       n/a       n/a    1 edge      n/a     n/a         017-grid-for-the-rails.rst
 G6   route stage, stopped        scratch  -277.0    -191,071  +2.0   0 edges     66      n/a         017-grid-for-the-rails.rst
+R46  make signoff                d459467  -38.3     -3,365    +2.4   0 unrouted  0       29,311 um2  017-grid-for-the-rails.rst
 ===  ==========================  =======  ========  ========  =====  ==========  ======  ==========  ==========================================
