@@ -5,7 +5,7 @@ KLAYOUT_PYTHON ?= python3
 VIEW_DIR := $(BUILD)/views
 REPORT_DIR := $(BUILD)/reports
 
-.PHONY: cts shift_hold route eco shift_eco fill final gds picture views handoff check-views clock-report cell-shares route-check
+.PHONY: cts shift_hold route clock_eco eco clock_trim shift_eco fill final gds picture views handoff check-views clock-report cell-shares route-check
 
 # Stages after placement
 # backend_stage NAME SCRIPT PREVIOUS: as the layout stages, with the thread count passed on.
@@ -16,7 +16,7 @@ $(BUILD)/$(1).inputs: flow/$(2).tcl $(FLOW_COMMON) $(SDC_FILES) $(3) FORCE
 $(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
 	@mkdir -p $(BUILD)/logs
 	$(BACKEND_ENV) $(PNR) $(PNR_LOG) $(BUILD)/logs/$(1).log flow/$(2).tcl > /dev/null 2>&1 || (tail -20 $(BUILD)/logs/$(1).log; exit 1)
-	@grep -E "^(stage|worst|tns|cts|shift_hold|eco|shift_eco|mend|fill)" $(BUILD)/logs/$(1).log
+	@grep -E "^(stage|worst|tns|cts|shift_hold|clock_eco|eco|clock_trim|shift_eco|mend|fill)" $(BUILD)/logs/$(1).log
 
 $(2): $(BUILD)/$(1).odb
 endef
@@ -24,8 +24,10 @@ endef
 $(eval $(call backend_stage,10_cts,cts,$(BUILD)/9_detail_place.odb))
 $(eval $(call backend_stage,10_shift_hold,shift_hold,$(BUILD)/10_cts.odb))
 $(eval $(call backend_stage,11_route,route,$(BUILD)/10_shift_hold.odb))
-$(eval $(call backend_stage,12_eco,eco,$(BUILD)/11_route.odb flow/reroute.tcl))
-$(eval $(call backend_stage,12_shift_eco,shift_eco,$(BUILD)/12_eco.odb flow/reroute.tcl))
+$(eval $(call backend_stage,12_clock_eco,clock_eco,$(BUILD)/11_route.odb flow/reroute.tcl flow/clock_sizing.tcl tools/trial.tcl))
+$(eval $(call backend_stage,12_eco,eco,$(BUILD)/12_clock_eco.odb flow/reroute.tcl))
+$(eval $(call backend_stage,12_clock_trim,clock_trim,$(BUILD)/12_eco.odb flow/reroute.tcl flow/clock_sizing.tcl tools/trial.tcl))
+$(eval $(call backend_stage,12_shift_eco,shift_eco,$(BUILD)/12_clock_trim.odb flow/reroute.tcl))
 $(eval $(call backend_stage,13_fill,fill,$(BUILD)/12_shift_eco.odb))
 
 # Final database, netlist, parasitics and constraints

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source flow/reroute.tcl
-load_stage 11_route propagated
+load_stage 12_clock_eco propagated
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set_thread_count $threads
 set block [ord::get_db_block]

@@ -3,14 +3,14 @@
 source flow/common.tcl
 source flow/reroute.tcl
 
-# Read the ECO stage under the shift constraints
-# The ECO stage repairs under the function constraints alone, and its changes on the routed wires
+# Read the clock trim stage under the shift constraints
+# The ECO and clock trim stages repair under the function constraints alone, and its changes on the routed wires
 # left six ends of the register port's response path into the read data register 4.6 ps short of
 # hold at FF in shift, where clk and mgmt_clk are one domain (run R31, sign-off's slack check). The
 # hold buffers go on paths that function bounds only by their maximum delay, and the final stage
 # times function again.
 set sdc_file constraints/mtf_shift.sdc
-load_stage 12_eco propagated
+load_stage 12_clock_trim propagated
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set_thread_count $threads
 set rules $platform_dir/rcx_patterns.rules
