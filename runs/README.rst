@@ -75,4 +75,16 @@ G4   final, ir and slack         scratch  -38.3     -3,365    +2.4   0 unrouted 
 G5   global route, stopped       scratch  n/a       n/a       n/a    1 edge      n/a     n/a         017-grid-for-the-rails.rst
 G6   route stage, stopped        scratch  -277.0    -191,071  +2.0   0 edges     66      n/a         017-grid-for-the-rails.rst
 R46  make signoff                d459467  -38.3     -3,365    +2.4   0 unrouted  0       29,311 um2  017-grid-for-the-rails.rst
+K1   clock ECO stage             scratch  n/a       n/a       n/a    n/a         0       n/a         018-clock-eco-on-the-routed-design.rst
+K2   clock ECO stage             scratch  n/a       n/a       n/a    n/a         0       n/a         018-clock-eco-on-the-routed-design.rst
+K3   clock ECO stage             scratch  n/a       n/a       n/a    n/a         0       n/a         018-clock-eco-on-the-routed-design.rst
+K4   clock ECO stage             scratch  n/a       n/a       n/a    n/a         0       n/a         018-clock-eco-on-the-routed-design.rst
+K5   clock ECO stage             scratch  n/a       n/a       n/a    n/a         0       n/a         018-clock-eco-on-the-routed-design.rst
+K6   final, clock report         scratch  -52.8     -9,522    +10.2  0 unrouted  0       n/a         018-clock-eco-on-the-routed-design.rst
+K7   final                       scratch  -54.5     -4,645    +10.0  0 unrouted  0       n/a         018-clock-eco-on-the-routed-design.rst
+K8   final, clock report         scratch  -50.1     -5,006    +10.1  0 unrouted  0       n/a         018-clock-eco-on-the-routed-design.rst
+K9   clock ECO stage             scratch  n/a       n/a       n/a    n/a         0       n/a         018-clock-eco-on-the-routed-design.rst
+K10  clock ECO stage             scratch  n/a       n/a       n/a    n/a         0       n/a         018-clock-eco-on-the-routed-design.rst
+K11  final, clock report         scratch  -53.8     n/a       +10.1  0 unrouted  0       n/a         018-clock-eco-on-the-routed-design.rst
+K12  final, clock report         scratch  -49.1     -10,508   +10.2  0 unrouted  0       n/a         018-clock-eco-on-the-routed-design.rst
 ===  ==========================  =======  ========  ========  =====  ==========  ======  ==========  ==========================================
