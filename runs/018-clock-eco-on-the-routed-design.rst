@@ -1,7 +1,7 @@
 018: a clock ECO on the routed design
 =====================================
 
-Runs K1 to K12. Run R46's clock report failed at SS: 138 clk
+Runs K1 to K12 and R47. Run R46's clock report failed at SS: 138 clk
 registers above the 380 ps cap, at most 390.9 ps, and 64.2 ps of skew
 between 326.7 ps (a macro clock pin) and 390.9 ps. Release 1.0 (R45) had
 met both with the same tree builder; R46's new grid moved the placement and
@@ -130,3 +130,49 @@ pointer into a clock gate's enable (-49.1 ps, the gate's clock 79.9 ps
 ahead of the pointer's), then the arbiter's head register into a client
 macro's address (-43.8 ps). Raising the repair's price of speed (K7) moved
 the total but not the worst, and the flow keeps the default.
+
+R47: make signoff with the clock stages
+---------------------------------------
+
+R47 is ``make signoff RUN=R47`` on commit da2ffc0, whose flow carries the
+clock ECO and clock trim stages. It ran in a worktree of that commit whose
+build folder held R46's stages up to the route stage; their inputs have the
+same SHA-256 sums in both commits, so the rebuild began at the clock ECO
+stage (8 threads). Its final DEF has the same SHA-256 as K12's. The whole
+sign-off and the project's own checks took 2 hours 2 minutes.
+
+==============================  ======================  ======================
+Figure                          R46                     R47
+==============================  ======================  ======================
+sign-off setup at SS, TT, FF    -38.3, +67.2, +90.9 ps  -42.7, +70.5, +96.5 ps
+setup ends missed at SS         312 (-3.37 ns)          324 (-3.49 ns)
+sign-off hold, worst            +2.4 ps (func, FF)      +1.7 ps (func, FF)
+sign-off drop, VDD and VSS      3.45%, 3.86%            3.45%, 3.86%
+power (sign-off, TT, workload)  433.6 mW                434.2 mW
+clock insertion at SS           326.7 to 390.9 ps       325.3 to 374.5 ps
+clk skew at SS and FF           64.2, 42.4 ps           49.1, 38.9 ps
+port registers at SS            329.9 to 372.3 ps       329.5 to 371.1 ps
+hold buffers, SLVT              4.60%, 20.54%           4.59%, 20.53%
+utilization of the core         72.4%                   72.4%
+==============================  ======================  ======================
+
+The sign-off command ends ``SIGNOFF OPEN`` with 26 checks passed and ir and
+slack open, as on R46 (``018-sign-off-report-excerpt-r47.txt``). The worst
+setup path is the mesh-to-access realigner's FIFO read pointer into the
+enable of ``clockgate$_353_split1``, a gate that synthesis inferred for the
+realigner's ``previous`` register and whose clock leads the pointer's by
+about 80 ps; next come the arbiter's head register into the client macros'
+addresses. ``make signoff`` ends with 7 of its 8 checks passed, the sign-off
+command open: the clock report, cell shares, utilization, scan shift,
+equivalence and four-state reset check pass
+(``018-make-signoff-excerpt-r47.txt``). ``make handoff RUN=R47
+RUN_COMMIT=da2ffc0`` and ``make check-views`` pass: the abstract's six port
+slacks equal the flat block's within 0.01 ps at SS and FF, and all 1,562
+pin rectangles of the LEF are in the GDS. ``make known-risks`` reads the
+worst payload hop at -0.8 ps (the mesh-to-access realigner's queue into the
+access port, 282.9 um) and 4.59% of hold buffers
+(``018-known-risks-excerpt-r47.txt``).
+
+R47 meets the clock report that R46 missed, and it is better than release
+1.0 (R45) on every sign-off figure but the hold margin, which is met on
+both (+1.7 ps against +7.0 ps). It becomes release 1.1.

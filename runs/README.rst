@@ -87,4 +87,5 @@ K9   clock ECO stage             scratch  n/a       n/a       n/a    n/a        
 K10  clock ECO stage             scratch  n/a       n/a       n/a    n/a         0       n/a         018-clock-eco-on-the-routed-design.rst
 K11  final, clock report         scratch  -53.8     n/a       +10.1  0 unrouted  0       n/a         018-clock-eco-on-the-routed-design.rst
 K12  final, clock report         scratch  -49.1     -10,508   +10.2  0 unrouted  0       n/a         018-clock-eco-on-the-routed-design.rst
+R47  make signoff, release 1.1   da2ffc0  -42.7     -3,488    +1.7   0 unrouted  0       29,323 um2  018-clock-eco-on-the-routed-design.rst
 ===  ==========================  =======  ========  ========  =====  ==========  ======  ==========  ==========================================
