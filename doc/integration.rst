@@ -6,8 +6,8 @@ a hardened block of 367.20 by 283.77 um (from run R35 on) in the ASAP7 kit, deli
 LEF abstract, Liberty models at the slow, typical and fast corners, routed netlist,
 SPEF at both corners and SDC, all built by ``make handoff``. The block is
 not signed off (see the last section). Figures below name the run that
-made them. They come from run R45, the run of release 1.0, which ``make
-signoff`` built from a clean checkout of commit 01af938.
+made them. They come from run R47, the run of release 1.1, which ``make
+signoff`` built on commit da2ffc0.
 
 Hand-off views
 --------------
@@ -46,9 +46,9 @@ them too. The SDC files hold the port budgets against a reference pin inside
 the block, as the block's final timing read them.
 
 Each model carries the block's own clock tree as clock tree path arcs on its
-clock pins (287 to 405 ps on ``clk`` at SS, over the range of input slew). Time the block on propagated
+clock pins (288 to 413 ps on ``clk`` at SS in R47, over the range of input slew). Time the block on propagated
 clocks, because on an ideal clock the timer counts those arcs against you,
-and every setup slack through the model then reads 282 ps short. Clock the
+and every setup slack through the model then reads about 288 ps short. Clock the
 neighbours' port registers at the block's mean insertion, which the clock
 report gives, because the port budgets count from there.
 
@@ -60,21 +60,21 @@ rectangle of the abstract as a pin shape on the same layer and place in the
 GDS, and every M8 and M9 shape of the GDS under the abstract's obstructions
 or pins. Both sides are timed without the ports' driving cells, as the
 models are written, so the slacks are not the block's sign-off figures. On
-run R45 it gave:
+run R47 it gave:
 
 ===================  =====  ==========  ==========  ==========  ==========
 Input                Check  Flat, SS    Model, SS   Flat, FF    Model, FF
 ===================  =====  ==========  ==========  ==========  ==========
-``acc_in_tdata[0]``  setup  216.28 ps   216.29 ps   307.73 ps   307.73 ps
-``acc_in_tdata[0]``  hold   52.82 ps    52.83 ps    16.63 ps    16.63 ps
-``mesh_out_tready``  setup  12.99 ps    12.99 ps    136.49 ps   136.49 ps
-``mesh_out_tready``  hold   41.76 ps    41.77 ps    19.98 ps    19.97 ps
-``reg_wdata[0]``     setup  1976.74 ps  1976.75 ps  2072.36 ps  2072.36 ps
-``reg_wdata[0]``     hold   68.05 ps    68.04 ps    23.95 ps    23.95 ps
+``acc_in_tdata[0]``  setup  231.43 ps   231.43 ps   316.39 ps   316.39 ps
+``acc_in_tdata[0]``  hold   44.38 ps    44.38 ps    9.14 ps     9.14 ps
+``mesh_out_tready``  setup  8.56 ps     8.56 ps     132.31 ps   132.31 ps
+``mesh_out_tready``  hold   18.32 ps    18.32 ps    10.23 ps    10.23 ps
+``reg_wdata[0]``     setup  2003.74 ps  2003.74 ps  2084.18 ps  2084.18 ps
+``reg_wdata[0]``     hold   43.06 ps    43.06 ps    14.11 ps    14.11 ps
 ===================  =====  ==========  ==========  ==========  ==========
 
 All 1,562 pin rectangles of the abstract are pin shapes of the GDS, none is
-left over, and none of the 8,704 M8 and 7,116 M9 shapes lies outside the
+left over, and none of the 10,671 M8 and 7,116 M9 shapes lies outside the
 abstract. The typical model is not checked, because the flow has no
 typical timing of the flat block to check it against.
 
@@ -99,7 +99,7 @@ its edge, layers and the span of its pins along the edge.
 Power
 -----
 
-The block draws about 0.43 W (431 mW in the sign-off power check of R45 at
+The block draws about 0.43 W (434 mW in the sign-off power check of R47 at
 TT on the workload run, of which the macros count 352 mW; an estimate,
 because the macro power is assumed). Its supply pins are the M9
 straps above, one VDD and one VSS strap every 5.4 um, and its static drop
@@ -120,7 +120,7 @@ timing), and ``scripts/power_sources.py`` derives them from the grid.
 The block's budget for static drop is 3% of the supply on each rail,
 counted from those pads to the cells. The drop of your package, bumps and
 any grid above the pads adds to it, so your own budget is the chip's limit
-less the block's 3%. Run R45 measures 7.30% on VDD and 7.56% on VSS, so
+less the block's 3%. Run R47 measures 3.45% on VDD and 3.86% on VSS, so
 until that is closed you must plan with the measured figures. Both rest on
 the assumed macro power and are estimates.
 
@@ -132,7 +132,7 @@ between them. Both are modelled as driven by a ``BUFx8_ASAP7_75t_L`` leaf
 buffer of the chip tree, so do not drive them more weakly.
 
 Inside the block every flop and macro clock pin sits at most 380 ps after
-its clock pin (375.4 ps at most in R45 at SS, with 50.1 ps of skew), and the
+its clock pin (374.5 ps at most in R47 at SS, with 49.1 ps of skew), and the
 port registers between 320 and 380 ps. ``mtf_clock_report.txt`` in the
 hand-off folder lists every sink at SS and FF.
 Every port budget counts from the mean clock arrival at the port registers.
@@ -141,8 +141,8 @@ Balance each neighbour's port registers to that arrival.
 ==============  ===================  =================  ==================
 Clock           Port registers (ps)  Mean arrival (ps)  Run
 ==============  ===================  =================  ==================
-``clk``         329.0 to 365.9       346.0              R45, SS
-``mgmt_clk``    335.6 to 337.6       336.6              R45, SS
+``clk``         329.5 to 371.1       354.4              R47, SS
+``mgmt_clk``    338.0 to 341.0       339.3              R47, SS
 ==============  ===================  =================  ==================
 
 The external delay of each port group is the part of the period that your
@@ -195,7 +195,7 @@ Test
 ----
 
 The block has 24 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,858
-or 1,859 flops each in R45's routed netlist. To shift, drive ``test_mode``
+or 1,859 flops each in R47's routed netlist. To shift, drive ``test_mode``
 and ``scan_en`` to 1 and both clocks at 200 MHz, in phase, from the tester.
 In shift every port has 2 ns of the 5 ns period outside the block.
 ``test_mode`` bypasses the reset synchronizers, so the reset pins control
@@ -221,7 +221,7 @@ the memories' own layouts must be merged in before it is complete.
 What is not signed off
 ----------------------
 
-Sign-off of R45 ends ``SIGNOFF OPEN``: 26 checks pass, and setup and static
+Sign-off of R47 ends ``SIGNOFF OPEN``: 26 checks pass, and setup and static
 IR drop stay open. The project's own checks (clock report, cell shares,
 scan shift, equivalence, four-state reset) pass. Each open item stands in
 ``signoff/pending``.
@@ -229,13 +229,15 @@ scan shift, equivalence, four-state reset) pass. Each open item stands in
 =======================================  ==========  ====================================  ======
 Item                                     Target      Measured                              Run
 =======================================  ==========  ====================================  ======
-setup at SS, functional mode             0 ps        -60.0 ps, 176 endpoints (estimate)    R45
-setup at TT, functional mode             0 ps        -5.6 ps, 1 endpoint (estimate)        R45
-static IR drop, VDD and VSS              3%          7.30% and 7.56% (estimates)           R45
+setup at SS, functional mode             0 ps        -42.7 ps, 324 endpoints               R47
+static IR drop, VDD and VSS              3%          3.45% and 3.86% (estimates)           R47
 =======================================  ==========  ====================================  ======
 
-The worst setup paths start at a macro, so they rest on the typical-only
-macro view. Hold is met at every corner in both modes (worst +7.0 ps, R45),
-every flop and macro clock pin lies under the insertion cap, and the port
-registers lie inside their window. The known risks of the design, measured
-on R45, are in the specification (Known risks).
+Setup is met at TT (+70.5 ps) and FF (+96.5 ps). Many of the worst setup
+paths end at a macro, so they rest on the typical-only macro view. Hold is
+met at every corner in both modes (worst +1.7 ps at FF, R47, against
++7.0 ps in release 1.0), which leaves little room where the chip's flat
+timing reads hold inside the block a few ps worse than the block alone, so
+time hold flat at the chip. Every flop and macro clock pin lies under the
+insertion cap, and the port registers lie inside their window. The known risks of the design, measured
+on R47, are in the specification (Known risks).

@@ -1,18 +1,70 @@
 Whimbrel-MTF release notes
 ==========================
 
-Since release 1.0
------------------
+Release 1.1
+-----------
 
-Since release 1.0 the flow has changed only in the power grid (commit
-d459467): M5 straps every 5.4 um and M7 every 10.8 um in the core, and a
-grid of its own over each register file. Run R46, ``make signoff`` from a
-clean checkout of that commit, reads 3.45% of static drop on VDD and 3.86%
-on VSS (release 1.0: 7.30% and 7.56%) and -38.3 ps of setup at SS (release
-1.0: -60.0 ps), with hold met at +2.4 ps. Its clock report misses the 380
-ps cap (390.9 ps) and the 60 ps skew (64.2 ps) at SS, which release 1.0
-meets, so no new release is made from it. Record 017 in ``runs/`` gives the
-runs.
+Release 1.1 is commit da2ffc0 and run R47, which ``make signoff`` built on
+that commit. The block is **not signed off**: the sign-off command ends
+``SIGNOFF OPEN`` with 26 checks passed and setup and static IR drop open,
+listed below and in ``signoff/pending``. The project's own checks (clock
+report, cell shares, utilization, scan shift, equivalence, four-state reset)
+pass. The hand-off views in ``build/mtf/handoff/`` are made by ``make
+handoff RUN=R47 RUN_COMMIT=da2ffc0`` on that build, and ``make check-views``
+passes on them. The RTL has not changed since release 1.0.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The power grid (commit d459467): M5 straps every 5.4 um and M7 every
+  10.8 um in the core, and a grid of its own over each register file. The
+  static drop fell from 7.30% and 7.56% to 3.45% and 3.86% (record 017).
+  The placement that came with it moved the clock sinks, and run R46 missed
+  the clock report (390.9 ps against the 380 ps cap).
+* A clock ECO stage after routing and a clock trim stage after the timing
+  ECO (commit da2ffc0): they size the clock cells above the late leaves on
+  the extracted wires, trim the paths of the latest sinks and lift the
+  latest branches a level in trials on the routed wires. The latest sink
+  came from 390.9 to 374.5 ps and the skew from 64.2 to 49.1 ps; setup at
+  SS gave back 4.4 ps against R46 (record 018).
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ======================  ==============================  ==============================
+Figure                              Target                  Run R47, release 1.1            Run R45, release 1.0
+==================================  ======================  ==============================  ==============================
+setup at SS, TT and FF (func)       0 ps                    -42.7, +70.5 and +96.5 ps       -60.0, -5.6 and +6.9 ps
+hold, both modes, all corners       0 ps                    +1.7 ps                         +7.0 ps
+clock insertion at most (SS)        380 ps                  374.5 ps                        375.4 ps
+skew over flops and macro pins      60 ps                   49.1 ps SS, 38.9 ps FF          50.1 ps SS, 34.7 ps FF
+port registers (SS)                 320 to 380 ps           329.5 to 371.1 ps               329.0 to 365.9 ps
+static IR drop, VDD and VSS         3%                      3.45% and 3.86%                 7.30% and 7.56%
+hold buffers, SLVT instances        under 7%, at most 35%   4.59%, 20.53%                   4.19%, 15.73%
+utilization of the core             under 78%               72.4%                           72.0%
+power at TT, workload run           no limit                434 mW (352 mW of macros)       431 mW (352 mW of macros)
+router markers, DRC, LVS            none                    none                            none
+throughput                          1000 beats a kcycle     1000                            1000
+==================================  ======================  ==============================  ==============================
+
+Every figure through a macro is an estimate, because the macros have a
+typical view only. The run's record is
+``runs/018-clock-eco-on-the-routed-design.rst`` with the excerpts beside it.
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup at SS: -42.7 ps on 324 of 95,480 endpoints (-3.5 ns in all), met at
+  TT and FF. The worst path runs from the mesh-to-access realigner's FIFO
+  read pointer into the enable of a clock gate that synthesis inferred for
+  the realigner's ``previous`` register, whose clock leads the pointer's by
+  about 80 ps; next come the arbiter's head register through the hash into
+  the client macros' addresses (lane cycle 0).
+* Static IR drop: 3.45% on VDD and 3.86% on VSS against 3%, at macro clock
+  leaf buffers between register files, judged at sign-off's 434 mW, which
+  counts 352 mW for the macros where the specification counts 108 mW
+  (``signoff/pending``, limits_macro_mw).
+* Hold is met with +1.7 ps at FF, less than release 1.0's +7.0 ps.
 
 Release 1.0
 -----------
