@@ -96,8 +96,10 @@ K12   K11, each size the least that brings its sink under the      325.4 to 374.
   up, and two gates one level up). The latest pin came to 374.3 ps, and
   the trim stage found nothing to do.
 
-K12 at the final stage (flow of commit da2ffc0, the clock report on the
-final DEF with the extracted parasitics of each corner)::
+K12 at the final stage (the clock report on the final DEF with the
+extracted parasitics of each corner; K12's scripts differ from commit
+da2ffc0 only in comments and log words, and run R47 of that commit wrote
+the same final DEF)::
 
     slow     ok   clk insertion 374.5 ps at most, 0 sinks above the cap (cap 380)
     slow     ok   clk port registers 329.5 to 371.1 ps (window 320 to 380)
