@@ -320,7 +320,7 @@ hold at FF, macro outputs to flops         mesh-to-access payload buffer to its 
 hold at FF, flops to macro inputs          mesh-to-access realigner's output queue to   +11.2 ps (estimate)
                                            a recirculation buffer's write data
 setup at SS, client read and key compare   lane 0 client macro 0 to ``stage2_first``    -16.9 ps (estimate)
-setup at SS, way select into peer and AP   lane 0 ``stage2_first`` to an AP macro's    -21.7 ps (estimate)
+setup at SS, way select into peer and AP   lane 0 ``stage2_first`` to an AP macro's     -21.7 ps (estimate)
 macros                                     address
 setup at SS, 256-bit payload hops          mesh-to-access realigner's output queue to   -0.8 ps
                                            the access port, 283 um apart
