@@ -45,3 +45,9 @@ proc widen_late_nets {factor} {
 proc close_reachable_ends {} {
   set_opt_config -close_reachable 1
 }
+
+# set_layout_effort LEVEL: the effort of placement, repair and routing in this session (low, normal,
+# high or top); the database does not keep it, so every stage sets it
+proc set_layout_effort {level} {
+  set_effort $level
+}
