@@ -44,6 +44,7 @@ proc apply_settings {} {
     set_global_routing_layer_adjustment $layers $adjustment
   }
   set_placement_padding -global -left $::place_padding -right $::place_padding
+  set_layout_effort $::layout_effort
 }
 
 proc save_stage {name} {

@@ -98,6 +98,14 @@ set clock_wire_layer M5
 set clock_max_skew 50
 set hold_margin 10
 
+# Layout effort
+# At the tool's high effort, repair goes on past the first near misses and placement is run again
+# on new logic. With it the same netlist met setup after placement (+6.5 ps, against -30.7 ps at
+# normal effort) and after the tree (+3.1 ps, against -47.6 ps), and after the timing ECO 31
+# registers missed setup on the extracted wires, against 89 (runs H1 and R47, record 019). The top
+# effort left 125 registers and a worst end of -63.2 ps there, against H1's -45.5 ps (run H3).
+set layout_effort high
+
 # Global routing
 # M2 and M3 carry the cells' pin access and most short nets, so their capacity is cut hardest. Over
 # the macros M5 and M6 are the only free layers beside M7, and the grid's straps and vias take part of
