@@ -88,4 +88,13 @@ K10  clock ECO stage             scratch  n/a       n/a       n/a    n/a        
 K11  final, clock report         scratch  -53.8     n/a       +10.1  0 unrouted  0       n/a         018-clock-eco-on-the-routed-design.rst
 K12  final, clock report         scratch  -49.1     -10,508   +10.2  0 unrouted  0       n/a         018-clock-eco-on-the-routed-design.rst
 R47  make signoff, release 1.1   da2ffc0  -42.7     -3,488    +1.7   0 unrouted  0       29,323 um2  018-clock-eco-on-the-routed-design.rst
+H1   final, high effort          scratch  -49.0     -992      +10.1  0 unrouted  0       n/a         019-layout-effort-and-late-delay-cells.rst
+H2   placement, stopped          scratch  -81.7     -5,013    n/a    n/a         n/a     n/a         019-layout-effort-and-late-delay-cells.rst
+H3   final, top effort           scratch  -66.6     n/a       +10.2  0 unrouted  0       n/a         019-layout-effort-and-late-delay-cells.rst
+H4   ECO stage, delay cells off  scratch  -47.9     -655      +10.1  0 unrouted  0       n/a         019-layout-effort-and-late-delay-cells.rst
+H5   ECO stage, high effort      scratch  -49.1     -11,023   +10.2  0 unrouted  0       n/a         019-layout-effort-and-late-delay-cells.rst
+H6   ECO stage, price of speed   scratch  -50.1     n/a       +10.2  0 unrouted  0       n/a         019-layout-effort-and-late-delay-cells.rst
+H7   clock repair, taken back    scratch  -49.1     -10,508   +10.2  n/a         0       n/a         019-layout-effort-and-late-delay-cells.rst
+H8   clock repair, taken back    scratch  -49.1     -10,508   +10.2  n/a         0       n/a         019-layout-effort-and-late-delay-cells.rst
+H9   clock tree, useful skew     scratch  +3.1      0         +9.9   n/a         n/a     n/a         019-layout-effort-and-late-delay-cells.rst
 ===  ==========================  =======  ========  ========  =====  ==========  ======  ==========  ==========================================

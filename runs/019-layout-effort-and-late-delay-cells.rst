@@ -1,0 +1,122 @@
+019: layout effort and the delay cells on late paths
+====================================================
+
+Runs H1 to H9 and R48. Run R47 (release 1.1) ended with setup at SS
+-42.7 ps on 324 endpoints by sign-off. The flow's own timing after the timing
+ECO put the worst end at -49.1 ps with 89 registers that miss, in six
+classes: the mesh-to-access realigner's FIFO pointer into its queue and gate
+enables, the arbiter's head register from the access parser's FIFO, the
+lanes' client macro addresses, the egress ports' data, the fragmenter's
+checksum and the lanes' stage 4 and 5 sums.
+
+Where the time goes on R47
+--------------------------
+
+The layout tool's failing-path table (``write_failing_paths``) on R47's
+final layout, extracted at SS, splits each register's worst path into
+clock skew, logic, buffers and wire:
+
+=====================================  ======  =====  =====  ======  =====  ========
+Register (end)                         Slack   Skew   Logic  Buffer  Wire   Distance
+=====================================  ======  =====  =====  ======  =====  ========
+gate of the m2a realigner's previous   -49.1   -79.9  249.3  150.7   75.7   112 um
+client macro address, lane 0           -43.8   -58.5  181.6  196.6   128.4  169 um
+m2a realigner queue data               -43.7   -50.2  178.9  242.7   141.6  192 um
+arbiter head, lane 0                   -43.5   -36.0  121.6  261.2   184.1  196 um
+=====================================  ======  =====  =====  ======  =====  ========
+
+Every worst path spends more in buffers and wire than in logic, and loses
+36 to 80 ps to skew. The timing ECO on the routed design could not buy that
+back: its rounds changed a few dozen cells each ("the wires are crowded"),
+and the same ECO at the tool's high effort (H5) ended at the same -49.1 ps,
+with a raised price of speed (H6, ``-area_per_period 10``) at -50.1 ps.
+Skew spent on the data paths by the tool's clock repair on the routed tree
+(H7, 40 ps of useful skew, skew held to 55 ps) gained 3.1 ps of setup and
+cost hold (-0.7 ps), and was taken back; judged by total slack (H8) it
+read -75.2 ps and was taken back too. So the routed layout had little left
+to give, and the runs below change the stages before it.
+
+Layout effort (H1 to H3, H9)
+----------------------------
+
+Each run rebuilt the layout from the floorplan with R47's netlist (the
+synthesis stage unchanged) at 8 threads, H2 and H3 at 7 and 6. Flow figures
+at SS, worst setup slack in ps and total in ns; "route" is the route stage's own
+report, "ECO" the failing-path table after the timing ECO without the
+paths from test_mode, which sign-off holds at 0:
+
+===========================  ===============  ===============  =============  ========  ===============
+Run                          Placement        Tree             Global route   Route     ECO (registers)
+===========================  ===============  ===============  =============  ========  ===============
+R47 (normal effort)          -30.7 / -0.2     -47.6 / -3.1     -346.1         -137.2    -49.1 (89)
+H1 high effort               +6.5 / 0         +3.1 / 0         -252.7         -315.7    -45.5 (31)
+H2 high, price of speed 10   -108.1 / -13.5   stopped          n/a            n/a       n/a
+H3 top effort                +6.5 / 0         -0.5 / -0.0      -353.9         -237.7    -63.2 (125)
+===========================  ===============  ===============  =============  ========  ===============
+
+* At high effort the repair goes on past the first near misses and the
+  placer runs again on new logic. The same netlist met setup after
+  placement and after the tree, where R47's placement missed by 30.7 and
+  47.6 ps. The repair rebuilt 948 cones of logic; the equivalence check of
+  H1's route stage passed in 24 s.
+* The route stage reads worse in H1 than in R47 (-315.7 against
+  -137.2 ps), but on the extracted wires for timing H1's route stage read
+  -128.9 ps with -2.53 ns in all, R47's -95.5 ps with -11.0 ns: a few
+  paths from the lanes' macro outputs behind long unbuffered wires (441 ps
+  of wire to ``stage4_entry``) set the worst, and the timing ECO buffers
+  them. H1's detailed route took 218 s, R47's 1,206 s.
+* After the timing ECO, H1 left 31 registers that miss against R47's 89,
+  and -0.99 ns in all at the final stage against -10.5 ns.
+* A price of speed of 10 (H2) spent area at placement and lost 108 ps
+  there; it was stopped. The top effort (H3) followed H1 up to the tree
+  and ended 18 ps worse after the timing ECO.
+* 30 ps of useful skew for the tree builder (H9, on H1's placement) gave
+  the same tree stage, by SHA-256 of its DEF: with setup met after
+  placement, the builder found no path to spend it on.
+
+The flow sets high effort in every stage (``set_layout_effort``, through
+``tools/layout.tcl``).
+
+Delay cells on late paths (H4)
+------------------------------
+
+H1's worst end after the timing ECO was a lane 1 client macro's write data
+(-49.0 ps at the final stage), behind five delay cells::
+
+    u_arbiter.g_lane[1].table_stored[48]/QN   SDFHx1    433.0
+    hold133249/Y                              BUFx2     473.6
+    hold133250 .. hold133253                  HB1xp67   686.0
+    hold133254/Y                              BUFx4     742.6
+    rebuffer3390, rebuffer3389                           870.1
+    g_lane[1].u_lane.g_client[0].u_ram.u_macro/wd_in[48] 945.3  (required 896.3)
+
+The cells date from the hold repair behind the tree, on placement
+estimates, and stand where the register's net splits towards six client
+macros, so every macro pays for the one that needed them. The neighbouring
+bit ``table_stored[103]`` reaches the same macro with no delay cell and
+48.1 ps of hold slack at FF.
+
+The timing ECO now first takes the delay cells off the paths that miss
+setup on the extracted wires (``drop_late_delay_cells`` in
+``flow/eco.tcl``), routes their nets again, and then repairs as before,
+hold included. On H1's clock ECO stage (H4) it took 76 cells off 187 late
+ends (hold -75.6 ps without them), and the repair brought hold back to
++10.1 ps and left 16 registers that miss, with a worst end of -33.2 ps
+against H1's 31 and -45.5 ps. The shift ECO behind it puts some delay
+cells back on the write data (-9.0 ps at the final stage), within the
+other paths' slack.
+
+R48: make signoff on the new flow
+---------------------------------
+
+R48 is ``make signoff RUN=R48`` on commit f24722e, which carries both
+changes. Its build rebuilt every stage from the floorplan at 8 threads
+(synthesis reused, same inputs); up to the clock ECO stage each stage's
+DEF equals H1's by SHA-256, and the timing ECO reads the same figures as
+H4 (76 cells off 187 ends, -47.9 ps with test_mode's paths, hold
++10.1 ps), though its DEF differs, since it takes the cells out in another
+order. Flow figures at the final stage: worst end -33.2 ps on
+18 registers without test_mode's paths, -49.2 ps and -0.69 ns in all with
+them; clock pins 317.6 to 374.4 ps after the clock trim.
+
+(Sign-off figures follow.)
