@@ -115,8 +115,55 @@ changes. Its build rebuilt every stage from the floorplan at 8 threads
 DEF equals H1's by SHA-256, and the timing ECO reads the same figures as
 H4 (76 cells off 187 ends, -47.9 ps with test_mode's paths, hold
 +10.1 ps), though its DEF differs, since it takes the cells out in another
-order. Flow figures at the final stage: worst end -33.2 ps on
-18 registers without test_mode's paths, -49.2 ps and -0.69 ns in all with
-them; clock pins 317.6 to 374.4 ps after the clock trim.
+order. Flow figures at the final stage: worst end -33.2 ps on 18 registers
+without test_mode's paths, -49.2 ps and -0.69 ns in all with them. The
+whole sign-off and the project's own checks took 1 hour 52 minutes.
 
-(Sign-off figures follow.)
+==============================  ======================  ======================
+Figure                          R47                     R48
+==============================  ======================  ======================
+sign-off setup at SS, TT, FF    -42.7, +70.5, +96.5 ps  -26.7, +31.6, +41.0 ps
+setup ends missed at SS         324 (-3.49 ns)          28 (-0.32 ns)
+sign-off hold, worst            +1.7 ps (func, FF)      +3.6 ps (func, FF)
+sign-off drop, VDD and VSS      3.45%, 3.86%            3.33%, 3.61%
+power (sign-off, TT, workload)  434.2 mW                432.3 mW
+cell area, wire length          29,323 um2, 3.40 m      28,770 um2, 3.32 m
+clock insertion at SS           325.3 to 374.5 ps       317.4 to 374.2 ps
+clk skew at SS and FF           49.1, 38.9 ps           56.8, 41.4 ps
+port registers at SS            329.5 to 371.1 ps       338.7 to 365.8 ps
+hold buffers, SLVT              4.59%, 20.53%           3.82%, 16.89%
+utilization of the core         72.4%                   71.8%
+==============================  ======================  ======================
+
+The sign-off command ends ``SIGNOFF OPEN`` with 26 checks passed and ir
+and slack open, as on R47 (``019-sign-off-report-excerpt-r48.txt``).
+``make signoff`` ends with 7 of its 8 checks passed, the sign-off command
+open (``019-make-signoff-excerpt-r48.txt``). ``make handoff RUN=R48
+RUN_COMMIT=f24722e`` and ``make check-views`` pass: the abstract's six
+port slacks equal the flat block's within 0.01 ps at SS and FF, and all
+1,562 pin rectangles of the LEF are in the GDS. ``make known-risks``
+reads every risk with slack in hand: client read +25.8 ps, way select
++7.4 ps, the worst payload hop +20.3 ps, hold from a flop into a macro
++11.7 ps, hold buffers 3.82% (``019-known-risks-excerpt-r48.txt``).
+
+The 28 ends that miss at SS, by class:
+
+* four copies of the mesh parser FIFO's entry 3 clock gate, whose enable
+  carries the reset from the core reset synchronizer (-26.7 ps). The flow
+  leaves test_mode free, and its paths into the same enables read worse
+  there (-49.2 ps), so the repair worked on those; sign-off holds test_mode
+  at 0 and times the reset's path;
+* the mesh-to-access realigner's banks, from the result queue's read
+  pointer through the job derivation (-23.4 and -21.8 ps): 19 cells of
+  logic, carries and XORs among them, the last an AND2x2 that the flow's
+  timing gives 123 ps of slew;
+* lane 1's stage 4 header sum from an AP macro's read data (12 ends,
+  -18.3 ps), a typical-only view;
+* the result queue's read pointers from the realigner's FIFO pointer (8
+  ends, -18.2 ps);
+* the counters' stage 3 value, the fragmenter's remaining count and one
+  inferred gate (-7.1 ps and better).
+
+R48 is better than R47 on every sign-off figure but the skew, which is
+within its limit (56.8 against 60 ps), and setup at TT and FF, which stays
+met. It becomes release 1.2.

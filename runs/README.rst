@@ -97,4 +97,5 @@ H6   ECO stage, price of speed   scratch  -50.1     n/a       +10.2  0 unrouted 
 H7   clock repair, taken back    scratch  -49.1     -10,508   +10.2  n/a         0       n/a         019-layout-effort-and-late-delay-cells.rst
 H8   clock repair, taken back    scratch  -49.1     -10,508   +10.2  n/a         0       n/a         019-layout-effort-and-late-delay-cells.rst
 H9   clock tree, useful skew     scratch  +3.1      0         +9.9   n/a         n/a     n/a         019-layout-effort-and-late-delay-cells.rst
+R48  make signoff, release 1.2   f24722e  -26.7     -324      +3.6   0 unrouted  0       28,770 um2  019-layout-effort-and-late-delay-cells.rst
 ===  ==========================  =======  ========  ========  =====  ==========  ======  ==========  ==========================================
