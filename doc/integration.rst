@@ -6,8 +6,8 @@ a hardened block of 367.20 by 283.77 um (from run R35 on) in the ASAP7 kit, deli
 LEF abstract, Liberty models at the slow, typical and fast corners, routed netlist,
 SPEF at both corners and SDC, all built by ``make handoff``. The block is
 not signed off (see the last section). Figures below name the run that
-made them. They come from run R47, the run of release 1.1, which ``make
-signoff`` built on commit da2ffc0.
+made them. They come from run R48, the run of release 1.2, which ``make
+signoff`` built on commit f24722e.
 
 Hand-off views
 --------------
@@ -46,7 +46,7 @@ them too. The SDC files hold the port budgets against a reference pin inside
 the block, as the block's final timing read them.
 
 Each model carries the block's own clock tree as clock tree path arcs on its
-clock pins (288 to 413 ps on ``clk`` at SS in R47, over the range of input slew). Time the block on propagated
+clock pins (288 to 399 ps on ``clk`` at SS in R48, over the range of input slew). Time the block on propagated
 clocks, because on an ideal clock the timer counts those arcs against you,
 and every setup slack through the model then reads about 288 ps short. Clock the
 neighbours' port registers at the block's mean insertion, which the clock
@@ -60,17 +60,17 @@ rectangle of the abstract as a pin shape on the same layer and place in the
 GDS, and every M8 and M9 shape of the GDS under the abstract's obstructions
 or pins. Both sides are timed without the ports' driving cells, as the
 models are written, so the slacks are not the block's sign-off figures. On
-run R47 it gave:
+run R48 it gave:
 
 ===================  =====  ==========  ==========  ==========  ==========
 Input                Check  Flat, SS    Model, SS   Flat, FF    Model, FF
 ===================  =====  ==========  ==========  ==========  ==========
-``acc_in_tdata[0]``  setup  231.43 ps   231.43 ps   316.39 ps   316.39 ps
-``acc_in_tdata[0]``  hold   44.38 ps    44.38 ps    9.14 ps     9.14 ps
-``mesh_out_tready``  setup  8.56 ps     8.56 ps     132.31 ps   132.31 ps
-``mesh_out_tready``  hold   18.32 ps    18.32 ps    10.23 ps    10.23 ps
-``reg_wdata[0]``     setup  2003.74 ps  2003.74 ps  2084.18 ps  2084.18 ps
-``reg_wdata[0]``     hold   43.06 ps    43.06 ps    14.11 ps    14.11 ps
+``acc_in_tdata[0]``  setup  200.88 ps   200.88 ps   298.28 ps   298.28 ps
+``acc_in_tdata[0]``  hold   72.42 ps    72.42 ps    29.17 ps    29.18 ps
+``mesh_out_tready``  setup  22.26 ps    22.26 ps    136.20 ps   136.20 ps
+``mesh_out_tready``  hold   42.52 ps    42.52 ps    22.19 ps    22.19 ps
+``reg_wdata[0]``     setup  2002.88 ps  2002.88 ps  2082.12 ps  2082.12 ps
+``reg_wdata[0]``     hold   45.40 ps    45.39 ps    14.80 ps    14.80 ps
 ===================  =====  ==========  ==========  ==========  ==========
 
 All 1,562 pin rectangles of the abstract are pin shapes of the GDS, none is
@@ -99,7 +99,7 @@ its edge, layers and the span of its pins along the edge.
 Power
 -----
 
-The block draws about 0.43 W (434 mW in the sign-off power check of R47 at
+The block draws about 0.43 W (432 mW in the sign-off power check of R48 at
 TT on the workload run, of which the macros count 352 mW; an estimate,
 because the macro power is assumed). Its supply pins are the M9
 straps above, one VDD and one VSS strap every 5.4 um, and its static drop
@@ -120,7 +120,7 @@ timing), and ``scripts/power_sources.py`` derives them from the grid.
 The block's budget for static drop is 3% of the supply on each rail,
 counted from those pads to the cells. The drop of your package, bumps and
 any grid above the pads adds to it, so your own budget is the chip's limit
-less the block's 3%. Run R47 measures 3.45% on VDD and 3.86% on VSS, so
+less the block's 3%. Run R48 measures 3.33% on VDD and 3.61% on VSS, so
 until that is closed you must plan with the measured figures. Both rest on
 the assumed macro power and are estimates.
 
@@ -132,7 +132,7 @@ between them. Both are modelled as driven by a ``BUFx8_ASAP7_75t_L`` leaf
 buffer of the chip tree, so do not drive them more weakly.
 
 Inside the block every flop and macro clock pin sits at most 380 ps after
-its clock pin (374.5 ps at most in R47 at SS, with 49.1 ps of skew), and the
+its clock pin (374.2 ps at most in R48 at SS, with 56.8 ps of skew), and the
 port registers between 320 and 380 ps. ``mtf_clock_report.txt`` in the
 hand-off folder lists every sink at SS and FF.
 Every port budget counts from the mean clock arrival at the port registers.
@@ -141,8 +141,8 @@ Balance each neighbour's port registers to that arrival.
 ==============  ===================  =================  ==================
 Clock           Port registers (ps)  Mean arrival (ps)  Run
 ==============  ===================  =================  ==================
-``clk``         329.5 to 371.1       354.4              R47, SS
-``mgmt_clk``    338.0 to 341.0       339.3              R47, SS
+``clk``         338.7 to 365.8       348.9              R48, SS
+``mgmt_clk``    335.5 to 340.2       337.3              R48, SS
 ==============  ===================  =================  ==================
 
 The external delay of each port group is the part of the period that your
@@ -195,7 +195,7 @@ Test
 ----
 
 The block has 24 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,858
-or 1,859 flops each in R47's routed netlist. To shift, drive ``test_mode``
+or 1,859 flops each in R48's routed netlist. To shift, drive ``test_mode``
 and ``scan_en`` to 1 and both clocks at 200 MHz, in phase, from the tester.
 In shift every port has 2 ns of the 5 ns period outside the block.
 ``test_mode`` bypasses the reset synchronizers, so the reset pins control
@@ -221,7 +221,7 @@ the memories' own layouts must be merged in before it is complete.
 What is not signed off
 ----------------------
 
-Sign-off of R47 ends ``SIGNOFF OPEN``: 26 checks pass, and setup and static
+Sign-off of R48 ends ``SIGNOFF OPEN``: 26 checks pass, and setup and static
 IR drop stay open. The project's own checks (clock report, cell shares,
 scan shift, equivalence, four-state reset) pass. Each open item stands in
 ``signoff/pending``.
@@ -229,15 +229,15 @@ scan shift, equivalence, four-state reset) pass. Each open item stands in
 =======================================  ==========  ====================================  ======
 Item                                     Target      Measured                              Run
 =======================================  ==========  ====================================  ======
-setup at SS, functional mode             0 ps        -42.7 ps, 324 endpoints               R47
-static IR drop, VDD and VSS              3%          3.45% and 3.86% (estimates)           R47
+setup at SS, functional mode             0 ps        -26.7 ps, 28 endpoints                R48
+static IR drop, VDD and VSS              3%          3.33% and 3.61% (estimates)           R48
 =======================================  ==========  ====================================  ======
 
-Setup is met at TT (+70.5 ps) and FF (+96.5 ps). Many of the worst setup
+Setup is met at TT (+31.6 ps) and FF (+41.0 ps). Many of the worst setup
 paths end at a macro, so they rest on the typical-only macro view. Hold is
-met at every corner in both modes (worst +1.7 ps at FF, R47, against
-+7.0 ps in release 1.0), which leaves little room where the chip's flat
+met at every corner in both modes (worst +3.6 ps at FF, R48, against
++1.7 ps in release 1.1), which leaves little room where the chip's flat
 timing reads hold inside the block a few ps worse than the block alone, so
 time hold flat at the chip. Every flop and macro clock pin lies under the
 insertion cap, and the port registers lie inside their window. The known risks of the design, measured
-on R47, are in the specification (Known risks).
+on R48, are in the specification (Known risks).

@@ -1,6 +1,81 @@
 Whimbrel-MTF release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit f24722e and run R48, which ``make signoff`` built on
+that commit. The block is **not signed off**: the sign-off command ends
+``SIGNOFF OPEN`` with 26 checks passed and setup and static IR drop open,
+listed below and in ``signoff/pending``. The project's own checks (clock
+report, cell shares, utilization, scan shift, equivalence, four-state reset)
+pass. The hand-off views in ``build/mtf/handoff/`` are made by ``make
+handoff RUN=R48 RUN_COMMIT=f24722e`` on that build, and ``make check-views``
+passes on them. The RTL has not changed since release 1.0.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every layout stage runs at the layout tool's high effort (commits e3fdaf1
+  and f24722e). The same netlist met setup after placement and after the
+  tree, where release 1.1's missed by 30.7 and 47.6 ps, and after the
+  timing ECO 31 registers missed on the extracted wires against 89
+  (record 019).
+* The timing ECO first takes the delay cells off the paths that miss setup
+  on the extracted wires and routes their nets again, and its repair then
+  puts hold back where the wires need it (commit f24722e). Hold repair
+  behind the tree had put shared delay cells where a register's net splits
+  towards several macros, and setup at the macros paid for them. The worst
+  end after the ECO came from -45.5 to -33.2 ps in the flow's timing.
+* Together: sign-off setup at SS from -42.7 ps on 324 endpoints to -26.7 ps
+  on 28, hold from +1.7 to +3.6 ps, the drop from 3.45% and 3.86% to 3.33%
+  and 3.61%, 553 um2 less cell area, and every measured known risk with
+  slack in hand.
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ======================  ==============================  ==============================
+Figure                              Target                  Run R48, release 1.2            Run R47, release 1.1
+==================================  ======================  ==============================  ==============================
+setup at SS, TT and FF (func)       0 ps                    -26.7, +31.6 and +41.0 ps       -42.7, +70.5 and +96.5 ps
+setup endpoints missed at SS        none                    28 (-0.32 ns in all)            324 (-3.49 ns in all)
+hold, both modes, all corners       0 ps                    +3.6 ps                         +1.7 ps
+clock insertion at most (SS)        380 ps                  374.2 ps                        374.5 ps
+skew over flops and macro pins      60 ps                   56.8 ps SS, 41.4 ps FF          49.1 ps SS, 38.9 ps FF
+port registers (SS)                 320 to 380 ps           338.7 to 365.8 ps               329.5 to 371.1 ps
+static IR drop, VDD and VSS         3%                      3.33% and 3.61%                 3.45% and 3.86%
+hold buffers, SLVT instances        under 7%, at most 35%   3.82%, 16.89%                   4.59%, 20.53%
+utilization of the core             under 78%               71.8%                           72.4%
+power at TT, workload run           no limit                432 mW (352 mW of macros)       434 mW (352 mW of macros)
+router markers, DRC, LVS            none                    none                            none
+throughput                          1000 beats a kcycle     1000                            1000
+==================================  ======================  ==============================  ==============================
+
+Every figure through a macro is an estimate, because the macros have a
+typical view only. The run's record is
+``runs/019-layout-effort-and-late-delay-cells.rst`` with the excerpts beside
+it.
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup at SS: -26.7 ps on 28 of 95,482 endpoints (-0.32 ns in all), met at
+  TT and FF. The worst path runs from the core reset synchronizer into the
+  enables of four copies of the mesh parser FIFO's entry 3 clock gate,
+  whose enable keeps the reset; next come the mesh-to-access realigner's
+  job derivation from the result queue's read pointer (-23.4 ps), lane 1's
+  stage 4 header sum from an AP macro's read data (-18.3 ps) and the
+  realigner's FIFO pointer into the result queue's read pointers
+  (-18.2 ps).
+* Static IR drop: 3.33% on VDD and 3.61% on VSS against 3%, at clock
+  buffers of the register tree, judged at sign-off's 432 mW, which counts
+  352 mW for the macros where the specification counts 108 mW
+  (``signoff/pending``, limits_macro_mw).
+* Hold is met with +3.6 ps at FF, less than release 1.0's +7.0 ps.
+* The skew over flops and macro clock pins is 56.8 ps at SS, within the
+  60 ps limit with less room than release 1.1's 49.1 ps.
+
 Release 1.1
 -----------
 
