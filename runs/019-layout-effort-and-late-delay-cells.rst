@@ -1,7 +1,7 @@
 019: layout effort and the delay cells on late paths
 ====================================================
 
-Runs H1 to H9 and R48. Run R47 (release 1.1) ended with setup at SS
+Runs H1 to H10 and R48. Run R47 (release 1.1) ended with setup at SS
 -42.7 ps on 324 endpoints by sign-off. The flow's own timing after the timing
 ECO put the worst end at -49.1 ps with 89 registers that miss, in six
 classes: the mesh-to-access realigner's FIFO pointer into its queue and gate
@@ -167,3 +167,23 @@ The 28 ends that miss at SS, by class:
 R48 is better than R47 on every sign-off figure but the skew, which is
 within its limit (56.8 against 60 ps), and setup at TT and FF, which stays
 met. It becomes release 1.2.
+
+After R48: test_mode held at 0 in the flow (H10)
+------------------------------------------------
+
+R48's worst end is a gate enable whose worst path in the flow comes from
+test_mode, which the function mode's constraints leave free outside
+sign-off, so the repair worked on that path and not on the reset's. H10
+held test_mode at 0 by case analysis in the function mode's constraints in
+the flow as well (scan_en stays free, so the shift paths keep their hold
+repair) and rebuilt from synthesis at 6 threads. Synthesis reads the same
+constraints and gave 107,975 cells instead of 107,442, and the layout came
+out far worse: -306.4 ps and -149.9 ns at the route stage (R48: -315.7 ps
+and -25.8 ns), and after the timing ECO -116.1 ps on 285 registers, behind
+long unbuffered wires from the lanes' macros (450 ps of wire to
+``stage4_entry``) and from the parsers' FIFOs to the arbiter. So a small
+change in the netlist moves the layout's timing by far more than the
+change itself, and R48's figures rest on one placement. H10 is not in the
+flow; holding test_mode at 0 stays the next step for the gate enables,
+together with buffering the lanes' macro outputs before routing, and is to
+be judged over several placements.
