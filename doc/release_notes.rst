@@ -75,6 +75,8 @@ Open items of release 1.2
 * Hold is met with +3.6 ps at FF, less than release 1.0's +7.0 ps.
 * The skew over flops and macro clock pins is 56.8 ps at SS, within the
   60 ps limit with less room than release 1.1's 49.1 ps.
+* The setup figure rests on one placement: a rebuild from a netlist with
+  533 more cells (run H10) read -116.1 ps after the timing ECO.
 
 Release 1.1
 -----------
