@@ -1,7 +1,7 @@
 019: layout effort and the delay cells on late paths
 ====================================================
 
-Runs H1 to H10 and R48. Run R47 (release 1.1) ended with setup at SS
+Runs H1 to H11 and R48. Run R47 (release 1.1) ended with setup at SS
 -42.7 ps on 324 endpoints by sign-off. The flow's own timing after the timing
 ECO put the worst end at -49.1 ps with 89 registers that miss, in six
 classes: the mesh-to-access realigner's FIFO pointer into its queue and gate
@@ -187,3 +187,14 @@ change itself, and R48's figures rest on one placement. H10 is not in the
 flow; holding test_mode at 0 stays the next step for the gate enables,
 together with buffering the lanes' macro outputs before routing, and is to
 be judged over several placements.
+
+H11 took R48's clock ECO stage through the timing ECO with test_mode held
+at 0 in that stage alone, so that the repair saw the reset's path into the
+gate enables. The repair did not close it: the worst end after the ECO was
+that enable at -36.5 ps in the flow's timing, and the realigner's banks
+came to -36.0 ps (R48's ECO: -33.2 ps without test_mode's paths). The
+mesh parser's head FIFO computes its entry gates' enables from the push
+and the reset in the same cycle (``EARLY_GATES`` off), while the
+mesh-to-access head FIFO registers them a cycle ahead beside the gates
+(``EARLY_GATES`` on). Registering the mesh parser FIFO's enables in the
+same way is an RTL change, left for a run of its own.

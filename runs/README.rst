@@ -99,4 +99,5 @@ H8   clock repair, taken back    scratch  -49.1     -10,508   +10.2  n/a        
 H9   clock tree, useful skew     scratch  +3.1      0         +9.9   n/a         n/a     n/a         019-layout-effort-and-late-delay-cells.rst
 R48  make signoff, release 1.2   f24722e  -26.7     -324      +3.6   0 unrouted  0       28,770 um2  019-layout-effort-and-late-delay-cells.rst
 H10  final, test_mode at 0       scratch  -116.1    n/a       +10.1  0 unrouted  0       n/a         019-layout-effort-and-late-delay-cells.rst
+H11  ECO stage, test_mode at 0   scratch  -36.5     n/a       +10.1  0 unrouted  0       n/a         019-layout-effort-and-late-delay-cells.rst
 ===  ==========================  =======  ========  ========  =====  ==========  ======  ==========  ==========================================
