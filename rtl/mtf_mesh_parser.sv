@@ -228,7 +228,7 @@ module mtf_mesh_parser
       if (outer_tagged) begin
         destination_ipv4[31-8*i -: 8] = window_present[1] ? window[8*(34+i) +: 8] : 8'h00;
       end else begin
-        destination_ipv4[31-8*i -: 8] = window[8*(30+i) +: 8];
+        destination_ipv4[31-8*i -: 8] = window_present[(30 + i) / 32] ? window[8*(30+i) +: 8] : 8'h00;
       end
     end
     for (int i = 0; i < 16; i++) begin
