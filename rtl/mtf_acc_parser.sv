@@ -322,7 +322,8 @@ module mtf_acc_parser
     entry.inner_length = stated - 12'(stage_offset);
     entry.inner_destination = mac_at(stage_inner, 0);
     entry.inner_source = mac_at(stage_inner, 6);
-    entry.inner_ip.fragmentable = inner_ipv4 & (17'(total_length) + 17'(stage_limit) <= 17'(stated));
+    entry.inner_ip.fragmentable = inner_ipv4 & (total_length >= 16'd20)
+                                  & (17'(total_length) + 17'(stage_limit) <= 17'(stated));
     entry.inner_ip.total_length = total_length;
     for (int i = 0; i < 20; i++) begin
       entry.inner_ip.header[159-8*i -: 8] = stage_inner[8*(14+i) +: 8];

@@ -373,7 +373,8 @@ module mtf_mesh_parser
     entry.inner_length = stage_stated[11:0] - 12'(stage_strip);
     entry.inner_destination = mac_at(stage_inner, 0);
     entry.inner_source = mac_at(stage_inner, 6);
-    entry.inner_ip.fragmentable = inner_ipv4 & (18'(total_length) + 18'(stage_limit) <= 18'(stage_stated));
+    entry.inner_ip.fragmentable = inner_ipv4 & (total_length >= 16'd20)
+                                  & (18'(total_length) + 18'(stage_limit) <= 18'(stage_stated));
     entry.inner_ip.total_length = total_length;
     for (int i = 0; i < 20; i++) begin
       entry.inner_ip.header[159-8*i -: 8] = stage_inner[8*(18+i) +: 8];
