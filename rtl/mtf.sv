@@ -67,7 +67,7 @@ module mtf
   logic [DATA_BITS-1:0]        acc_wr_data;
   logic                        acc_wr_last;
   logic [5:0]                  acc_wr_bytes;
-  logic [BUFFER_ADDR_BITS-1:0] acc_wr_address;
+  logic [BUFFER_POINTER_BITS-1:0] acc_wr_pointer;
   logic [7:0]                  acc_wr_free;
   logic                        acc_rd_enable;
   logic [BUFFER_ADDR_BITS-1:0] acc_rd_address;
@@ -81,7 +81,7 @@ module mtf
   logic [DATA_BITS-1:0]        mesh_wr_data;
   logic                        mesh_wr_last;
   logic [5:0]                  mesh_wr_bytes;
-  logic [BUFFER_ADDR_BITS-1:0] mesh_wr_address;
+  logic [BUFFER_POINTER_BITS-1:0] mesh_wr_pointer;
   logic [7:0]                  mesh_wr_free;
   logic                        mesh_rd_enable;
   logic [BUFFER_ADDR_BITS-1:0] mesh_rd_address;
@@ -95,7 +95,7 @@ module mtf
   logic [DATA_BITS-1:0]        recirc_wr_data;
   logic                        recirc_wr_last;
   logic [5:0]                  recirc_wr_bytes;
-  logic [BUFFER_ADDR_BITS-1:0] recirc_wr_address;
+  logic [BUFFER_POINTER_BITS-1:0] recirc_wr_pointer;
   logic [7:0]                  recirc_wr_free;
   logic                        recirc_rd_enable;
   logic [BUFFER_ADDR_BITS-1:0] recirc_rd_address;
@@ -232,7 +232,7 @@ module mtf
     .acc_wr_data    (acc_wr_data),
     .acc_wr_last    (acc_wr_last),
     .acc_wr_bytes   (acc_wr_bytes),
-    .acc_wr_address (acc_wr_address),
+    .acc_wr_pointer (acc_wr_pointer),
     .acc_wr_free    (acc_wr_free),
     .acc_head_valid (acc_head_valid),
     .acc_head       (acc_head),
@@ -259,7 +259,7 @@ module mtf
     .mesh_wr_data    (mesh_wr_data),
     .mesh_wr_last    (mesh_wr_last),
     .mesh_wr_bytes   (mesh_wr_bytes),
-    .mesh_wr_address (mesh_wr_address),
+    .mesh_wr_pointer (mesh_wr_pointer),
     .mesh_wr_free    (mesh_wr_free),
     .mesh_head_valid (mesh_head_valid),
     .mesh_head       (mesh_head),
@@ -388,7 +388,7 @@ module mtf
     .recirc_wr_data    (recirc_wr_data),
     .recirc_wr_last    (recirc_wr_last),
     .recirc_wr_bytes   (recirc_wr_bytes),
-    .recirc_wr_address (recirc_wr_address),
+    .recirc_wr_pointer (recirc_wr_pointer),
     .recirc_wr_free    (recirc_wr_free),
     .recirc_head_valid (recirc_head_valid),
     .recirc_head       (recirc_head),
@@ -450,7 +450,7 @@ module mtf
     .acc_wr_data       (acc_wr_data),
     .acc_wr_last       (acc_wr_last),
     .acc_wr_bytes      (acc_wr_bytes),
-    .acc_wr_address    (acc_wr_address),
+    .acc_wr_pointer    (acc_wr_pointer),
     .acc_wr_free       (acc_wr_free),
     .acc_rd_enable     (acc_rd_enable),
     .acc_rd_address    (acc_rd_address),
@@ -463,7 +463,7 @@ module mtf
     .mesh_wr_data      (mesh_wr_data),
     .mesh_wr_last      (mesh_wr_last),
     .mesh_wr_bytes     (mesh_wr_bytes),
-    .mesh_wr_address   (mesh_wr_address),
+    .mesh_wr_pointer   (mesh_wr_pointer),
     .mesh_wr_free      (mesh_wr_free),
     .mesh_rd_enable    (mesh_rd_enable),
     .mesh_rd_address   (mesh_rd_address),
@@ -476,7 +476,7 @@ module mtf
     .recirc_wr_data    (recirc_wr_data),
     .recirc_wr_last    (recirc_wr_last),
     .recirc_wr_bytes   (recirc_wr_bytes),
-    .recirc_wr_address (recirc_wr_address),
+    .recirc_wr_pointer (recirc_wr_pointer),
     .recirc_wr_free    (recirc_wr_free),
     .recirc_rd_enable  (recirc_rd_enable),
     .recirc_rd_address (recirc_rd_address),

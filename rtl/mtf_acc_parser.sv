@@ -23,7 +23,7 @@ module mtf_acc_parser
   output logic [DATA_BITS-1:0]        acc_wr_data,
   output logic                        acc_wr_last,
   output logic [5:0]                  acc_wr_bytes,
-  input  logic [BUFFER_ADDR_BITS-1:0] acc_wr_address,
+  input  logic [BUFFER_POINTER_BITS-1:0] acc_wr_pointer,
   input  logic [7:0]                  acc_wr_free,
 
   output logic                        acc_head_valid,
@@ -39,7 +39,7 @@ module mtf_acc_parser
   typedef struct packed {
     logic [2:0]                  head_class;
     logic [4:0]                  reason;
-    logic [BUFFER_ADDR_BITS-1:0] buffer_start;
+    logic [BUFFER_POINTER_BITS-1:0] buffer_start;
     logic [6:0]                  rest_offset;
     logic [11:0]                 inner_length;
     logic [47:0]                 inner_destination;
@@ -75,7 +75,7 @@ module mtf_acc_parser
   logic [3:0]                  window_present;
   logic [31:0]                 in_user;
   logic [31:0]                 window_tuser;
-  logic [BUFFER_ADDR_BITS-1:0] window_start;
+  logic [BUFFER_POINTER_BITS-1:0] window_start;
   logic                        head_taken;
 
   logic                        first_tagged;
@@ -119,7 +119,7 @@ module mtf_acc_parser
   logic                        stage_tagged;
   logic [INNER_BYTES*8-1:0]    stage_inner;
   logic [31:0]                 stage_tuser;
-  logic [BUFFER_ADDR_BITS-1:0] stage_start;
+  logic [BUFFER_POINTER_BITS-1:0] stage_start;
   logic [6:0]                  stage_offset;
   logic [6:0]                  stage_limit;
   logic [6:0]                  stage_rest_offset;
@@ -152,7 +152,7 @@ module mtf_acc_parser
     .wr_data        (acc_wr_data),
     .wr_last        (acc_wr_last),
     .wr_bytes       (acc_wr_bytes),
-    .wr_address     (acc_wr_address),
+    .wr_pointer     (acc_wr_pointer),
     .wr_free        (acc_wr_free),
     .head_taken     (head_taken),
     .beat_first     (beat_first),

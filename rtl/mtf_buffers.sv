@@ -12,7 +12,7 @@ module mtf_buffers
   input  logic [DATA_BITS-1:0]        acc_wr_data,
   input  logic                        acc_wr_last,
   input  logic [5:0]                  acc_wr_bytes,
-  output logic [BUFFER_ADDR_BITS-1:0] acc_wr_address,
+  output logic [BUFFER_POINTER_BITS-1:0] acc_wr_pointer,
   output logic [7:0]                  acc_wr_free,
 
   input  logic                        acc_rd_enable,
@@ -28,7 +28,7 @@ module mtf_buffers
   input  logic [DATA_BITS-1:0]        mesh_wr_data,
   input  logic                        mesh_wr_last,
   input  logic [5:0]                  mesh_wr_bytes,
-  output logic [BUFFER_ADDR_BITS-1:0] mesh_wr_address,
+  output logic [BUFFER_POINTER_BITS-1:0] mesh_wr_pointer,
   output logic [7:0]                  mesh_wr_free,
 
   input  logic                        mesh_rd_enable,
@@ -44,7 +44,7 @@ module mtf_buffers
   input  logic [DATA_BITS-1:0]        recirc_wr_data,
   input  logic                        recirc_wr_last,
   input  logic [5:0]                  recirc_wr_bytes,
-  output logic [BUFFER_ADDR_BITS-1:0] recirc_wr_address,
+  output logic [BUFFER_POINTER_BITS-1:0] recirc_wr_pointer,
   output logic [7:0]                  recirc_wr_free,
 
   input  logic                        recirc_rd_enable,
@@ -184,19 +184,19 @@ module mtf_buffers
   end
 
   // Drive ports
-  assign acc_wr_address = write_pointer[0][BUFFER_ADDR_BITS-1:0];
+  assign acc_wr_pointer = write_pointer[0];
   assign acc_wr_free = free[0];
   assign acc_rd_data = read_data[0];
   assign {acc_rd_last, acc_rd_bytes} = read_side[0];
   assign acc_rd_written = write_pointer[0];
 
-  assign mesh_wr_address = write_pointer[1][BUFFER_ADDR_BITS-1:0];
+  assign mesh_wr_pointer = write_pointer[1];
   assign mesh_wr_free = free[1];
   assign mesh_rd_data = read_data[1];
   assign {mesh_rd_last, mesh_rd_bytes} = read_side[1];
   assign mesh_rd_written = write_pointer[1];
 
-  assign recirc_wr_address = write_pointer[2][BUFFER_ADDR_BITS-1:0];
+  assign recirc_wr_pointer = write_pointer[2];
   assign recirc_wr_free = free[2];
   assign recirc_rd_data = read_data[2];
   assign {recirc_rd_last, recirc_rd_bytes} = read_side[2];

@@ -30,7 +30,7 @@ module mtf_header_lane (
   // head fields that ride down to the result
   typedef struct packed {
     logic [1:0] source;
-    logic [BUFFER_ADDR_BITS-1:0] buffer_start;
+    logic [BUFFER_POINTER_BITS-1:0] buffer_start;
     logic [11:0] stated_length;
     logic use_received_length;
     logic [6:0] rest_offset;

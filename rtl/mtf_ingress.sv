@@ -23,7 +23,7 @@ module mtf_ingress
   output logic [DATA_BITS-1:0]        wr_data,
   output logic                        wr_last,
   output logic [5:0]                  wr_bytes,
-  input  logic [BUFFER_ADDR_BITS-1:0] wr_address,
+  input  logic [BUFFER_POINTER_BITS-1:0] wr_pointer,
   input  logic [7:0]                  wr_free,
 
   input  logic                        head_taken,
@@ -33,7 +33,7 @@ module mtf_ingress
   output logic                        window_valid,
   output logic [WINDOW_BYTES*8-1:0]   window,
   output logic [3:0]                  window_present,
-  output logic [BUFFER_ADDR_BITS-1:0] window_start
+  output logic [BUFFER_POINTER_BITS-1:0] window_start
 );
 
   localparam int CREDIT_BITS = $clog2(HEAD_CREDITS + 1);
@@ -155,7 +155,7 @@ module mtf_ingress
   // parser must take what it needs in that cycle.
   always_ff @(posedge clk) begin
     if (beat_first) begin
-      window_start <= wr_address;
+      window_start <= wr_pointer;
     end
     if (complete) begin
       window_present <= {position[1:0] == 2'd3, position[1:0] >= 2'd2, position[1:0] != 2'd0, 1'b1};

@@ -26,7 +26,7 @@ module mtf_mesh_parser
   output logic [DATA_BITS-1:0]        mesh_wr_data,
   output logic                        mesh_wr_last,
   output logic [5:0]                  mesh_wr_bytes,
-  input  logic [BUFFER_ADDR_BITS-1:0] mesh_wr_address,
+  input  logic [BUFFER_POINTER_BITS-1:0] mesh_wr_pointer,
   input  logic [7:0]                  mesh_wr_free,
 
   output logic                        mesh_head_valid,
@@ -42,7 +42,7 @@ module mtf_mesh_parser
   typedef struct packed {
     logic [2:0]                  head_class;
     logic [4:0]                  reason;
-    logic [BUFFER_ADDR_BITS-1:0] buffer_start;
+    logic [BUFFER_POINTER_BITS-1:0] buffer_start;
     logic [11:0]                 stated_length;
     logic [11:0]                 vlan;
     logic [6:0]                  rest_offset;
@@ -77,7 +77,7 @@ module mtf_mesh_parser
   logic                        window_valid;
   logic [WINDOW_BYTES*8-1:0]   window;
   logic [3:0]                  window_present;
-  logic [BUFFER_ADDR_BITS-1:0] window_start;
+  logic [BUFFER_POINTER_BITS-1:0] window_start;
   logic                        head_taken;
 
   logic                        first_tagged;
@@ -131,7 +131,7 @@ module mtf_mesh_parser
   logic                        stage_outer_bad;
   logic [16:0]                 stage_stated;
   logic [INNER_BYTES*8-1:0]    stage_inner;
-  logic [BUFFER_ADDR_BITS-1:0] stage_start;
+  logic [BUFFER_POINTER_BITS-1:0] stage_start;
   logic [6:0]                  stage_strip;
   logic [6:0]                  stage_limit;
   logic [6:0]                  stage_rest_offset;
@@ -164,7 +164,7 @@ module mtf_mesh_parser
     .wr_data        (mesh_wr_data),
     .wr_last        (mesh_wr_last),
     .wr_bytes       (mesh_wr_bytes),
-    .wr_address     (mesh_wr_address),
+    .wr_pointer     (mesh_wr_pointer),
     .wr_free        (mesh_wr_free),
     .head_taken     (head_taken),
     .beat_first     (beat_first),

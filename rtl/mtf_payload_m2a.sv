@@ -23,7 +23,7 @@ module mtf_payload_m2a
   output logic [DATA_BITS-1:0]        recirc_wr_data,
   output logic                        recirc_wr_last,
   output logic [5:0]                  recirc_wr_bytes,
-  input  logic [BUFFER_ADDR_BITS-1:0] recirc_wr_address,
+  input  logic [BUFFER_POINTER_BITS-1:0] recirc_wr_pointer,
   input  logic [7:0]                  recirc_wr_free,
 
   output logic                        recirc_head_valid,
@@ -220,7 +220,7 @@ module mtf_payload_m2a
   always_comb begin
     head.source = SOURCE_RECIRC;
     head.head_class = CLASS_RECIRC;
-    head.buffer_start = recirc_wr_address + {5'd0, recirc_queued};
+    head.buffer_start = recirc_wr_pointer + {6'd0, recirc_queued};
     head.stated_length = active_length;
     head.use_received_length = 1'b0;
     head.reason = REASON_NONE;

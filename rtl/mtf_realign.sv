@@ -15,7 +15,7 @@ module mtf_realign
   input  logic                       job_valid,
   output logic                       job_take,
   input  logic                       job_source,
-  input  logic [6:0]                 job_start,
+  input  logic [7:0]                 job_start,
   input  logic                       job_new_frame,
   input  logic                       job_end_frame,
   input  logic                       job_open,
@@ -155,6 +155,8 @@ module mtf_realign
     logic [5:0]   bytes;
     logic [2:0]   id;
     logic [6:0]   index;
+    logic [7:0]   pointer;
+    logic         drain;
   } beat_t;
 
   // tell whether a job number is behind the one being merged
@@ -260,27 +262,17 @@ module mtf_realign
 
   // Offered job
 
-  logic [7:0]  source_start [SOURCES];
   logic [2:0]  next_id;
   logic [2:0]  next_frame;
-  logic [7:0]  offer_reference;
   raw_t        offer_raw;
   /* verilator lint_off UNUSEDSIGNAL */
   job_t        offer;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // extend the start address with the wrap bit of the latest frame of its buffer
-  always_comb begin
-    offer_reference = source_start[0];
-    if (SOURCES > 1 && job_source) begin
-      offer_reference = source_start[SOURCES-1];
-    end
-  end
-
   // gather the offered job
   always_comb begin
     offer_raw.source = job_source;
-    offer_raw.start = {offer_reference[7] ^ (job_start < offer_reference[6:0]), job_start};
+    offer_raw.start = job_start;
     offer_raw.new_frame = job_new_frame;
     offer_raw.end_frame = job_end_frame;
     offer_raw.open = job_open;
@@ -425,6 +417,10 @@ module mtf_realign
     a_job.extra = a_entry.extra;
   end
 
+  // check that open jobs carry no header and start at the frame's first byte
+  assert property (@(posedge clk) disable iff (rst || !checks_armed)
+                   job_valid && job_open |-> job_header_length == 7'd0 && job_payload_start == 12'd0);
+
   // check the banks
   assert property (@(posedge clk) disable iff (rst || !checks_armed) a_bank != b_bank && a_bank != 2'd3 && b_bank != 2'd3);
   assert property (@(posedge clk) disable iff (rst || !checks_armed) b_load |-> bank_open[free_bank]);
@@ -438,9 +434,6 @@ module mtf_realign
       b_valid <= 1'b0;
       next_id <= 3'd0;
       next_frame <= 3'd0;
-      for (int source = 0; source < SOURCES; source++) begin
-        source_start[source] <= 8'd0;
-      end
     end else begin
       if (a_load) begin
         a_valid <= 1'b1;
@@ -455,11 +448,6 @@ module mtf_realign
       if (b_load) begin
         next_id <= next_id + 3'd1;
         next_frame <= offer_raw.frame;
-        if (SOURCES > 1 && job_source) begin
-          source_start[SOURCES-1] <= offer_raw.start;
-        end else begin
-          source_start[0] <= offer_raw.start;
-        end
       end
     end
   end
@@ -486,6 +474,8 @@ module mtf_realign
   logic [2:0]  current_id;
   logic [2:0]  current_frame;
   logic [4:0]  current_shift;
+  logic        current_open;
+  logic        current_drain;
 
   logic        pending_valid;
   logic [7:0]  pending_pointer;
@@ -495,6 +485,7 @@ module mtf_realign
   logic [2:0]  pending_id;
   logic [2:0]  pending_frame;
   logic [4:0]  pending_shift;
+  logic        pending_open;
 
   logic [2:0]  fetch_id;
   logic        fetch_old;
@@ -513,6 +504,7 @@ module mtf_realign
   logic [6:0]  fetch_last;
   logic [2:0]  fetch_frame;
   logic [4:0]  fetch_shift;
+  logic        fetch_open;
 
   logic [2:0]  in_flight;
   logic [7:0]  current_written;
@@ -522,6 +514,17 @@ module mtf_realign
   logic        current_load;
   logic        pending_free;
   logic        fifo_pop;
+
+  logic        drain_request;
+  logic        drain_source;
+  logic [7:0]  drain_pointer;
+  logic        drain_start;
+  logic        drain_end;
+  logic        drain_cancel;
+  logic        drain_load;
+  logic        load_source;
+  logic [2:0]  load_frame;
+  logic [2:0]  loaded_frame [SOURCES];
 
   // add each slot's first read address ahead of the slot choice
   // The choice comes late from the job number compares, so each candidate has an adder of its own.
@@ -541,6 +544,7 @@ module mtf_realign
     fetch_last = offer.last_beat;
     fetch_frame = offer.frame;
     fetch_shift = offer.shift;
+    fetch_open = offer.open;
     if (fetch_from_a) begin
       fetch_source = a_job.source;
       fetch_pointer = a_pointer;
@@ -548,6 +552,7 @@ module mtf_realign
       fetch_last = a_job.last_beat;
       fetch_frame = a_job.frame;
       fetch_shift = a_job.shift;
+      fetch_open = a_job.open;
     end else if (fetch_from_b) begin
       fetch_source = b_job.source;
       fetch_pointer = b_pointer;
@@ -555,26 +560,34 @@ module mtf_realign
       fetch_last = b_job.last_beat;
       fetch_frame = b_job.frame;
       fetch_shift = b_job.shift;
+      fetch_open = b_job.open;
     end
   end
 
   // stop reading a frame past its received last beat, and drop finished jobs
+  // An open job reads on past any beat index until it is finished, since its frame can be longer than
+  // the buffer. A drain stops when it is cancelled or ends, and gives way to any job that is ready.
   always_comb begin
     current_written = written[7:0];
     if (SOURCES > 1 && current_source) begin
       current_written = written[SOURCES*8-1 -: 8];
     end
     current_abort = behind(current_id, merge_id);
-    if (a_valid && known && a_job.frame == current_frame && current_index > known_last) begin
+    if (!current_open && a_valid && known && a_job.frame == current_frame && current_index > known_last) begin
       current_abort = 1'b1;
     end
-    if (ended_valid && ended_frame == current_frame && current_index > ended_last) begin
+    if (!current_open && ended_valid && ended_frame == current_frame && current_index > ended_last) begin
       current_abort = 1'b1;
+    end
+    if (current_drain) begin
+      current_abort = !drain_request;
     end
   end
 
   assign issue = current_valid && !current_abort && in_flight < 3'(FIFO_DEPTH) && current_pointer != current_written;
-  assign current_finish = current_valid && (current_abort || (issue && current_index == current_last));
+  assign current_finish = current_valid && (current_abort
+                          || (issue && current_index == current_last && !current_open && !current_drain)
+                          || (current_drain && (pending_valid || fetch_ready)));
   // A job fetched while both read registers are free goes straight to the current register, to
   // save the cycle through pending that would otherwise stall back-to-back one-beat frames.
   assign fetch_ready = !fetch_old && (fetch_from_a || fetch_from_b || fetch_from_offer);
@@ -582,6 +595,7 @@ module mtf_realign
   assign current_load = (!current_valid || current_finish) && (pending_valid || fetch_ready);
   assign pending_free = !pending_valid || current_load;
   assign fetch_load = pending_free && fetch_ready && !fetch_direct;
+  assign drain_load = drain_request && !drain_cancel && (!current_valid || current_finish) && !pending_valid && !fetch_ready;
 
   assign read_enable = issue;
   assign read_source = current_source;
@@ -595,7 +609,7 @@ module mtf_realign
       fetch_id <= 3'd0;
       in_flight <= 3'd0;
     end else begin
-      if (current_load) begin
+      if (current_load || drain_load) begin
         current_valid <= 1'b1;
       end else if (current_finish) begin
         current_valid <= 1'b0;
@@ -622,6 +636,8 @@ module mtf_realign
       current_id <= fetch_id;
       current_frame <= fetch_frame;
       current_shift <= fetch_shift;
+      current_open <= fetch_open;
+      current_drain <= 1'b0;
     end else if (current_load) begin
       current_pointer <= pending_pointer;
       current_index <= pending_index;
@@ -630,6 +646,13 @@ module mtf_realign
       current_id <= pending_id;
       current_frame <= pending_frame;
       current_shift <= pending_shift;
+      current_open <= pending_open;
+      current_drain <= 1'b0;
+    end else if (drain_load) begin
+      current_pointer <= drain_pointer;
+      current_source <= drain_source;
+      current_open <= 1'b0;
+      current_drain <= 1'b1;
     end else if (issue) begin
       current_pointer <= current_pointer + 8'd1;
       current_index <= current_index + 7'd1;
@@ -642,6 +665,27 @@ module mtf_realign
       pending_id <= fetch_id;
       pending_frame <= fetch_frame;
       pending_shift <= fetch_shift;
+      pending_open <= fetch_open;
+    end
+  end
+
+  // track the latest frame that the reader took from each buffer
+  always_comb begin
+    load_source = fetch_direct ? fetch_source : pending_source;
+    load_frame = fetch_direct ? fetch_frame : pending_frame;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int source = 0; source < SOURCES; source++) begin
+        loaded_frame[source] <= 3'd0;
+      end
+    end else if (current_load) begin
+      if (SOURCES > 1 && load_source) begin
+        loaded_frame[SOURCES-1] <= load_frame;
+      end else begin
+        loaded_frame[0] <= load_frame;
+      end
     end
   end
 
@@ -652,6 +696,8 @@ module mtf_realign
   logic [6:0]  issued_index;
   logic [4:0]  issued_shift;
   logic        issued_source;
+  logic [7:0]  issued_pointer;
+  logic        issued_drain;
   logic        captured_valid;
   logic [255:0] captured_data;
   logic        captured_last;
@@ -659,6 +705,8 @@ module mtf_realign
   logic [2:0]  captured_id;
   logic [6:0]  captured_index;
   logic [4:0]  captured_shift;
+  logic [7:0]  captured_pointer;
+  logic        captured_drain;
   beat_t       arriving;
 
   assign read_select = issued_source;
@@ -680,6 +728,8 @@ module mtf_realign
     issued_index <= current_index;
     issued_shift <= current_shift;
     issued_source <= current_source;
+    issued_pointer <= current_pointer;
+    issued_drain <= current_drain;
     if (issued_valid) begin
       captured_data <= read_data;
       captured_last <= read_last;
@@ -687,6 +737,8 @@ module mtf_realign
       captured_id <= issued_id;
       captured_index <= issued_index;
       captured_shift <= issued_shift;
+      captured_pointer <= issued_pointer;
+      captured_drain <= issued_drain;
     end
   end
 
@@ -702,6 +754,8 @@ module mtf_realign
     arriving.bytes = captured_bytes;
     arriving.id = captured_id;
     arriving.index = captured_index;
+    arriving.pointer = captured_pointer;
+    arriving.drain = captured_drain;
   end
 
   // Beat FIFO
@@ -752,6 +806,7 @@ module mtf_realign
 
   logic               queue_space;
   logic               head_valid;
+  logic               head_job;
   logic               head_old;
   logic               head_mine;
   logic               head_beyond;
@@ -782,15 +837,18 @@ module mtf_realign
   logic               release_hold;
 
   // classify the FIFO head against the active job
+  // An open job has no header and no payload offset, so each of its beats is sent as it comes, and
+  // the beat counts that wrap on frames longer than the buffer are not compared.
   always_comb begin
     head_valid = fifo_count != 3'd0;
-    head_old = head_valid && behind(head.id, merge_id);
-    head_mine = head_valid && a_valid && head.id == a_job.id;
+    head_job = head_valid && !head.drain;
+    head_old = head_job && behind(head.id, merge_id);
+    head_mine = head_job && a_valid && head.id == a_job.id;
     head_beyond = known && head.index > known_last;
     head_data = head_mine && !head_beyond && head.index <= a_job.data_last;
     head_status = head_mine && !head_beyond && head.index > a_job.data_last;
-    head_pre = head_data && {1'b0, merge_next} < merge_hi;
-    head_hi = head_data && {1'b0, merge_next} == merge_hi;
+    head_pre = head_data && !a_job.open && {1'b0, merge_next} < merge_hi;
+    head_hi = head_data && (a_job.open || {1'b0, merge_next} == merge_hi);
   end
 
   // decide what the active job sends this cycle
@@ -798,7 +856,7 @@ module mtf_realign
   // not stall in the middle while the read pipeline fills after an idle time.
   always_comb begin
     template_only = header_left >= 13'sd32;
-    hi_virtual = merge_hi > {1'b0, a_job.data_last} || (known && merge_hi > {1'b0, known_last});
+    hi_virtual = !a_job.open && (merge_hi > {1'b0, a_job.data_last} || (known && merge_hi > {1'b0, known_last}));
     low_zero = known && merge_hi > {1'b0, known_last} + 8'd1;
     low_ready = {1'b0, merge_next} >= merge_hi || low_zero;
     // Take the last low beat from the FIFO head as it is popped, so that a one-beat frame is sent
@@ -823,10 +881,10 @@ module mtf_realign
     pop_mine = head_mine && (head_beyond || head_status || head_pre || (head_hi && emit_pops));
     pop_real = pop_mine && !head_beyond;
     pop_next = 1'b0;
-    if (a_done && b_valid && b_job.new_frame && b_job.first_pre && head_valid && head.id == b_job.id) begin
+    if (a_done && b_valid && b_job.new_frame && b_job.first_pre && head_job && head.id == b_job.id) begin
       pop_next = 1'b1;
     end
-    fifo_pop = head_old || pop_mine || pop_next;
+    fifo_pop = head_old || pop_mine || pop_next || (head_valid && head.drain);
   end
 
   // judge the received length against the stated one
@@ -933,10 +991,13 @@ module mtf_realign
       merge_next <= pop_next ? b_job.first_beat + 7'd1 : b_job.first_beat;
       merge_beat <= 2'd0;
     end else begin
-      if (emit) begin
+      // Stop counting the header once it is sent, so that the count cannot wrap on a long open frame.
+      if (emit && header_left > 13'sd0) begin
         header_left <= header_left - 13'sd32;
-        length_left <= length_left - 13'sd32;
         header_mask <= lanes_clipped(header_left - 13'sd32);
+      end
+      if (emit) begin
+        length_left <= length_left - 13'sd32;
         keep_mask <= lanes_clipped(length_left - 13'sd32);
         merge_beat <= merge_beat + 2'd1;
       end
@@ -960,31 +1021,81 @@ module mtf_realign
     end
   end
 
-  // free buffer beats behind the last beat taken
-  // Both slots' sums are formed ahead of the late pop decision, which then only selects one.
-  logic [7:0] a_tail;
-  logic [7:0] b_tail;
+  // start a drain where a frame goes on past its stated end
+  logic status_pop_a;
+  logic status_pop_b;
 
-  assign a_tail = a_job.start + {1'b0, head.index} + 8'd1;
-  assign b_tail = b_job.start + {1'b0, head.index} + 8'd1;
+  // The reader may already have taken a later frame of the same buffer, whose pops free the extra
+  // beats, so no drain starts then.
+  assign status_pop_a = pop_real && a_job.end_frame && a_job.check && head.index == a_job.status_beat && !head.last
+                        && loaded_frame[SOURCES > 1 ? a_job.source : 1'b0] == a_job.frame
+                        && !(current_load && (SOURCES == 1 || load_source == a_job.source));
+  assign status_pop_b = pop_next && b_job.end_frame && b_job.check && head.index == b_job.status_beat && !head.last
+                        && loaded_frame[SOURCES > 1 ? b_job.source : 1'b0] == b_job.frame
+                        && !(current_load && (SOURCES == 1 || load_source == b_job.source));
+  assign drain_start = status_pop_a || status_pop_b;
+
+  // drain the beats received past a frame's stated end
+  // A frame received longer than stated keeps its extra beats in the buffer, and the next frame can
+  // only arrive once they are freed. They are read and dropped while the reader has no job, up to
+  // the frame's own last beat. A later frame of the same buffer cancels the drain, because its pops
+  // free the extra beats too.
+  assign drain_cancel = drain_request && current_load && (SOURCES == 1 || load_source == drain_source);
+  assign drain_end = drain_request && head_valid && head.drain && head.last;
+
+  // check that only one buffer drains at a time
+  assert property (@(posedge clk) disable iff (rst || !checks_armed)
+                   drain_start && drain_request |-> drain_source == (status_pop_b ? b_job.source : a_job.source));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_request <= 1'b0;
+    end else if (drain_start && !drain_cancel) begin
+      drain_request <= 1'b1;
+    end else if (drain_cancel || drain_end) begin
+      drain_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_start) begin
+      drain_source <= status_pop_b ? b_job.source : a_job.source;
+      drain_pointer <= head.pointer + 8'd1;
+    end else if (current_drain && issue) begin
+      drain_pointer <= current_pointer + 8'd1;
+    end
+  end
+
+  // free buffer beats behind the last beat taken
+  logic       tail_load;
+  logic       tail_source;
+  logic [7:0] tail_next;
+
+  always_comb begin
+    tail_next = head.pointer + 8'd1;
+    tail_load = 1'b0;
+    tail_source = drain_source;
+    if (pop_real && a_job.end_frame) begin
+      tail_load = 1'b1;
+      tail_source = a_job.source;
+    end
+    if (pop_next && b_job.end_frame) begin
+      tail_load = 1'b1;
+      tail_source = b_job.source;
+    end
+    if (drain_request && head_valid && head.drain) begin
+      tail_load = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tail <= '0;
-    end else begin
-      if (pop_real && a_job.end_frame) begin
-        if (SOURCES > 1 && a_job.source) begin
-          tail[SOURCES*8-1 -: 8] <= a_tail;
-        end else begin
-          tail[7:0] <= a_tail;
-        end
-      end
-      if (pop_next && b_job.end_frame) begin
-        if (SOURCES > 1 && b_job.source) begin
-          tail[SOURCES*8-1 -: 8] <= b_tail;
-        end else begin
-          tail[7:0] <= b_tail;
-        end
+    end else if (tail_load) begin
+      if (SOURCES > 1 && tail_source) begin
+        tail[SOURCES*8-1 -: 8] <= tail_next;
+      end else begin
+        tail[7:0] <= tail_next;
       end
     end
   end

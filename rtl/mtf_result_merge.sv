@@ -43,7 +43,7 @@ module mtf_result_merge
     logic [1:0]                  source;
     logic [1:0]                  dest;
     logic                        host;
-    logic [BUFFER_ADDR_BITS-1:0] buffer_start;
+    logic [BUFFER_POINTER_BITS-1:0] buffer_start;
     logic [11:0]                 frame_end;
     logic                        use_received_length;
     logic                        mark_excess;
@@ -64,7 +64,7 @@ module mtf_result_merge
   typedef struct packed {
     logic [1:0]                  dest;
     logic                        host;
-    logic [BUFFER_ADDR_BITS-1:0] buffer_start;
+    logic [BUFFER_POINTER_BITS-1:0] buffer_start;
     logic [11:0]                 frame_end;
     logic                        use_received_length;
     logic                        mark_excess;
