@@ -390,12 +390,22 @@ Per-peer counters
 Each peer entry has a transmit and a receive counter word of 64 bits: frames
 in bits 63:40 and bytes in bits 39:0, each wrapping around. A frame sent on
 ``mesh_out`` into peer p's tunnel (each fragment piece too) adds one frame
-and its length as sent to transmit counter p when its last beat leaves. A
-tunnel frame from the mesh side adds one frame and its stated length to a
-receive counter when it has been delivered to ``acc_out`` or written into
-the recirculation buffer: the counter of peer p for ANCHOR and FOREIGN
-entries, and of the receive peer for MOVED entries. Host frames and host
-bypass frames are not counted per peer.
+and its length as sent to transmit counter p. A tunnel frame from the mesh
+side that is delivered to ``acc_out`` or written into the recirculation
+buffer adds one frame and its stated length to a receive counter: the
+counter of peer p for ANCHOR and FOREIGN entries, and of the receive peer
+for MOVED entries. Host frames and host bypass frames are not counted per
+peer.
+
+Every counter but ``HOST_FRAMES`` takes a frame when its last beat leaves
+its payload path for the egress, or enters the recirculation buffer. On
+``mesh_out``, and for a frame from the mesh side on ``acc_out``, the egress
+port's output and skid registers may then still hold up to two beats of the
+frame, so a read while the egress stalls can count a frame whose last beat
+has not left. A host frame from the access side passes one more register
+first, where it also waits for any frame from the mesh side that holds
+``acc_out`` to end, so ``ACC_LENGTH_ERRORS`` can count it that much earlier.
+``HOST_FRAMES`` takes a frame when its first beat leaves ``acc_out``.
 
 Register port
 -------------
@@ -494,19 +504,21 @@ Resets
 
 Each clock domain has its own reset. Both are asserted low at any time, and
 each enters and leaves through a three-stage synchronizer in its own domain.
-A reset therefore acts from the fifth rising edge of its own clock after its
-pin falls, and the ports are idle as stated below from then on.
+A reset therefore acts from the fourth rising edge of its own clock after its
+pin falls, or the fifth if the pin falls within the first stage's setup
+time, and the ports are idle as stated below from then on.
 
 ``rst_n`` (core)
   Hold it low for at least 8 cycles of ``clk``. ``acc_in_tready`` and
   ``mesh_in_tready`` fall one cycle before the reset acts inside, so that no
   beat is taken while the logic behind them is in reset. A beat taken before
-  then belongs to a frame that is lost. From then on, while ``rst_n`` is low and while
-  the core clears its tables afterwards (256 cycles, leaving every table
-  word 0), ``acc_in_tready``,
+  then belongs to a frame that is lost. From the edge at which the reset
+  acts, while ``rst_n`` is low and while the core clears its tables
+  afterwards (256 cycles, leaving every table word 0), ``acc_in_tready``,
   ``mesh_in_tready``, ``acc_out_tvalid`` and ``mesh_out_tvalid`` are 0 and
-  ``STATUS.core_ready`` reads 0. Every frame inside the block is lost, and
-  every table entry, counter and core register returns to its reset value.
+  ``STATUS.core_ready`` reads 0. An egress beat that is stalled by its
+  ``tready`` is withdrawn at that edge. Every frame inside the block is lost,
+  and every table entry, counter and core register returns to its reset value.
   The block is ready within 300 cycles after ``rst_n`` rises. It then sends
   one abort beat on each egress before any frame: ``tvalid``, ``tlast`` and
   ``tuser[31:30]`` set, ``tkeep`` and ``tdata`` 0. The receiver drops that
@@ -522,11 +534,11 @@ pin falls, and the ports are idle as stated below from then on.
   been erased by the reset.
 
 ``mgmt_rst_n`` (register port)
-  Hold it low for at least 8 cycles of ``mgmt_clk``. While it is low
-  ``reg_ack`` is 0 and ``reg_req`` is not taken. A request that was in
-  progress is abandoned, and you issue it again: a table command may still
-  have taken effect. A request that you raise in the first cycle after the
-  reset is taken, and is answered once the core has finished any abandoned
+  Hold it low for at least 8 cycles of ``mgmt_clk``. From the edge at which
+  it acts, while it is low, ``reg_ack`` is 0 and ``reg_req`` is not taken. A
+  request that was in progress is abandoned, and you issue it again: a table
+  command may still have taken effect. A request that you raise in the first
+  cycle after the reset is taken, and is answered once the core has finished any abandoned
   request. Traffic is not affected.
 
 Both resets together have both effects. A reset of one domain never changes
