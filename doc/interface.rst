@@ -106,21 +106,45 @@ client's VLAN (12 bits) and a MAC address (48 bits). The ingress and the
 outer destination select the key and the client entry kind that the frame
 needs.
 
-===========================================  ===============  =========  =============================================
-Frame                                        Key              Kind       Leaves as
-===========================================  ===============  =========  =============================================
-``acc_in``, bit 24 set (host bypass)         none             none       unchanged on ``mesh_out``
-``acc_in``, bit 25 set (CAPWAP from an AP,   VLAN of tuser,   FOREIGN    outer header stripped, peer p's tunnel
-uplink at the point of attachment)           inner source                header inserted, on ``mesh_out``
-``acc_in``, native (downlink at the point    VLAN of tuser,   ANCHOR     peer p's tunnel header inserted, on
-of presence)                                 destination                 ``mesh_out``
-``mesh_in``, to the local anchor address     inner tag VLAN,  ANCHOR     outer header and inner tag stripped, on
-(uplink at the point of presence)            inner source                ``acc_out`` with the VLAN in tuser
-``mesh_in``, to the local foreign address    inner tag VLAN,  FOREIGN    outer header and inner tag stripped, AP a's
-(downlink at the point of attachment)        inner dest.                 CAPWAP header inserted, on ``acc_out``
-``mesh_in``, as the row above                as above         MOVED      stripped, recirculated with q, then peer q's
-                                                                         tunnel header inserted, on ``mesh_out``
-===========================================  ===============  =========  =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 8 36
+
+   * - Frame
+     - Key
+     - Kind
+     - Leaves as
+   * - ``acc_in``, bit 24 set (host bypass)
+     - none
+     - none
+     - unchanged on ``mesh_out``
+   * - ``acc_in``, bit 25 set (CAPWAP from an AP, uplink at the point of
+       attachment)
+     - VLAN of tuser, inner source
+     - FOREIGN
+     - outer header stripped, peer p's tunnel header inserted, on
+       ``mesh_out``
+   * - ``acc_in``, native (downlink at the point of presence)
+     - VLAN of tuser, destination
+     - ANCHOR
+     - peer p's tunnel header inserted, on ``mesh_out``
+   * - ``mesh_in``, to the local anchor address (uplink at the point of
+       presence)
+     - inner tag VLAN, inner source
+     - ANCHOR
+     - outer header and inner tag stripped, on ``acc_out`` with the VLAN in
+       tuser
+   * - ``mesh_in``, to the local foreign address (downlink at the point of
+       attachment)
+     - inner tag VLAN, inner dest.
+     - FOREIGN
+     - outer header and inner tag stripped, AP a's CAPWAP header inserted,
+       on ``acc_out``
+   * - ``mesh_in``, as the row above
+     - as above
+     - MOVED
+     - stripped, recirculated with q, then peer q's tunnel header inserted,
+       on ``mesh_out``
 
 Every other frame goes to the host: it leaves ``acc_out`` unchanged, with
 the host mark and a reason code. Every frame sent into a peer tunnel carries
@@ -473,31 +497,39 @@ and read back as written.
 Requests that meet
 ^^^^^^^^^^^^^^^^^^
 
-==============================================  ================================================
-Requests                                        Outcome
-==============================================  ================================================
-a table write and lookups of the same entry     each lookup sees either the old or the new entry
-in flight                                       whole: a frame whose head was taken before the
-                                                write sees the old one, one taken after it the
-                                                new one. Every frame whose first beat enters
-                                                after ``reg_ack`` rises sees the new entry.
-a table write and frames in pass two            pass two reads peer entry q alone, at its own
-                                                time; the old-or-new rule holds for that entry
-a counter read and counter updates              the read includes every update made before the
-                                                command reached the core and none made after its
-                                                acknowledge; those in between may or may not be in
-two updates of one counter in back-to-back      both are counted
-cycles, or from both directions
-a host frame from each source for ``acc_out``   frames leave whole, each source in its own order;
-                                                the order between sources is free
-access frames and pass-two frames for           each source in its own order; the order between
-``mesh_out``                                    them is free
-a host frame from the access side while         it waits for the mesh-to-access frame to end, and
-``acc_out`` is busy                             the mesh-bound access frames behind it wait too
-a register write and traffic                    frames in the block when the write is made may
-                                                see either value; every frame whose first beat
-                                                enters after ``reg_ack`` rises sees the new one
-==============================================  ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - a table write and lookups of the same entry in flight
+     - each lookup sees either the old or the new entry whole: a frame whose
+       head was taken before the write sees the old one, one taken after it
+       the new one. Every frame whose first beat enters after ``reg_ack``
+       rises sees the new entry.
+   * - a table write and frames in pass two
+     - pass two reads peer entry q alone, at its own time; the old-or-new
+       rule holds for that entry
+   * - a counter read and counter updates
+     - the read includes every update made before the command reached the
+       core and none made after its acknowledge; those in between may or may
+       not be in
+   * - two updates of one counter in back-to-back cycles, or from both
+       directions
+     - both are counted
+   * - a host frame from each source for ``acc_out``
+     - frames leave whole, each source in its own order; the order between
+       sources is free
+   * - access frames and pass-two frames for ``mesh_out``
+     - each source in its own order; the order between them is free
+   * - a host frame from the access side while ``acc_out`` is busy
+     - it waits for the mesh-to-access frame to end, and the mesh-bound
+       access frames behind it wait too
+   * - a register write and traffic
+     - frames in the block when the write is made may see either value;
+       every frame whose first beat enters after ``reg_ack`` rises sees the
+       new one
 
 Resets
 ------
