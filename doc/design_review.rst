@@ -123,7 +123,7 @@ testbench.
      - medium
      - Access frames take the VLAN from ``acc_in_tuser`` and mesh frames
        from the inner tag, which peer tunnels always carry. Deliveries leave
-       untagged with the VLAN in ``acc_out_tuser``.
+       without that tag and with the VLAN in ``acc_out_tuser``.
      - bench frames tagged and untagged in each row of the forwarding table
    * - 14
      - The throughput measure could not pass for headers that grow, and

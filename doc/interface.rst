@@ -89,8 +89,8 @@ Egress side band
 Bits       Meaning on ``acc_out`` and ``mesh_out``
 =========  ===================================================================
 11:0       length of the frame as sent, in bytes (0 on ``acc_out`` for a
-           host frame from the mesh side, whose length is known only at its
-           last beat)
+           host frame of pass one from the mesh side, whose length is known
+           only at its last beat)
 23:12      ``acc_out``: VLAN (see the table of outcomes); ``mesh_out``: 0
 24         ``acc_out``: host mark; ``mesh_out``: 0
 29:25      ``acc_out``: reason code for a host frame, else 0; ``mesh_out``: 0
@@ -114,7 +114,7 @@ needs.
      - Key
      - Kind
      - Leaves as
-   * - ``acc_in``, bit 24 set (host bypass)
+   * - ``acc_in``, bit 24 set (host bypass, whatever bit 25)
      - none
      - none
      - unchanged on ``mesh_out``
@@ -148,9 +148,9 @@ needs.
 
 Every other frame goes to the host: it leaves ``acc_out`` unchanged, with
 the host mark and a reason code. Every frame sent into a peer tunnel carries
-an inner 802.1Q tag with the client's VLAN (priority 0). Every frame
-delivered to the access side is untagged, and its VLAN is in ``acc_out``'s
-tuser.
+an inner 802.1Q tag with the client's VLAN (priority 0). A delivery or an
+AP tunnel frame on ``acc_out`` has its first inner tag removed (a second tag
+stays), and the client's VLAN is in ``acc_out``'s tuser.
 
 Parsing
 ^^^^^^^
@@ -190,9 +190,9 @@ For ``acc_in`` (a host bypass frame is sent unchanged without any check):
    fragment offset, or an IPv6 next header of 44: ``OUTER_FRAGMENT``; IHL not
    5, protocol not UDP, wrong UDP port, a CAPWAP field wrong, an inner frame
    shorter than 14 bytes (the stated length less the outer header) or a
-   tagged inner frame: ``MALFORMED``;
-#. for a native frame: stated length under 14, or a tagged frame:
-   ``MALFORMED``.
+   tagged inner frame (EtherType 0x8100 at byte 12): ``MALFORMED``;
+#. for a native frame: stated length under 14, or a tagged frame
+   (EtherType 0x8100 at byte 12): ``MALFORMED``.
 
 For ``mesh_in``:
 
@@ -294,7 +294,7 @@ source address of an AP tunnel is the local AP address.
 After the tunnel header, a frame into a peer tunnel carries the inner
 destination and source MAC, the inner tag with the client's VLAN, and the
 rest of the inner frame from its EtherType on. A frame into an AP tunnel
-carries the inner frame untagged.
+carries the inner frame without its first inner tag (see Forwarding).
 
 Lengths
 ^^^^^^^
@@ -317,11 +317,16 @@ by its stated length:
 * longer than stated, from the mesh side: the extra bytes are Ethernet
   padding and are dropped without a mark.
 
+The checks read the bytes as received, past the stated length too, and
+missing bytes as zeros.
+
 Each frame marked bad is counted once in ``ACC_LENGTH_ERRORS`` or
 ``MESH_LENGTH_ERRORS`` by its ingress. A MOVED frame keeps its length error
-into pass two, where its last frame is marked bad. A host frame from the mesh side ends
-at its own ``tlast`` and is never marked. A host frame from the access side
-and a host bypass frame follow the stated length like any access frame.
+into pass two, where its last frame is marked bad. A host frame of pass two
+carries its length as sent and keeps its length error mark. A host frame of
+pass one from the mesh side ends at its own ``tlast`` and is never marked. A
+host frame from the access side and a host bypass frame follow the stated
+length like any access frame.
 
 Fragmentation
 ^^^^^^^^^^^^^
@@ -341,12 +346,12 @@ payload. The slice size is
 
 where H is the IP header and tunnel header (20 or 40, plus 16 or 2). If D is
 under 8, the frame goes to the host with ``MTU_EXCEEDED``. The payload of
-N = T - 20 bytes makes ceil(N / D) pieces, each of D bytes but the last. In
-piece k the inner header has total length 20 plus the slice, fragment
-offset equal to the original offset plus k * D / 8, MF set in every piece but
-the last, and the original MF in the last; its checksum is recomputed, and
-every other field is copied. Bytes of the inner frame after its IPv4 packet
-are dropped. Each piece gets its own tunnel header and counts as a frame
+N = T - 20 bytes makes ceil(N / D) pieces, and one for N = 0, each of D
+bytes but the last. In piece k the inner header has total length 20 plus the
+slice, fragment offset equal to the original offset plus k * D / 8, MF set
+in every piece but the last, and the original MF in the last; its checksum
+is recomputed, and every other field is copied. Bytes of the inner frame
+after its IPv4 packet are dropped. Each piece gets its own tunnel header and counts as a frame
 for the peer's transmit counter and in ``FRAGMENTS``. The block may leave up
 to four idle cycles on ``mesh_out`` between pieces.
 
@@ -443,7 +448,10 @@ byte addresses of 32-bit registers, and bits 1:0 are ignored. A read of an
 address that is not listed returns 0, and a write to it or to a read-only
 register is acknowledged and has no effect.
 
-``ID`` and ``STATUS`` live in the ``mgmt_clk`` domain and answer at once.
+``ID`` and ``STATUS`` live in the ``mgmt_clk`` domain and raise ``reg_ack``
+two cycles of ``mgmt_clk`` after ``reg_req`` rises. ``core_ready`` reaches
+``STATUS`` through a two-flop synchronizer, so it may be up to three cycles
+of ``mgmt_clk`` old.
 Every other register lives in the ``clk`` domain, and an access to it
 crosses to the core and back. A core access waits while the core is in
 reset or clearing, and is carried out when ``STATUS.core_ready`` is 1.
@@ -475,10 +483,10 @@ Address  Name                    Type  Reset       Content
 =======  ======================  ====  ==========  ==============================
 
 Bits that the table does not list read 0. The read-only counters are 32
-bits and wrap around. ``RECIRC_THRESHOLD``
-withholds access heads while the recirculation buffer holds more beats than
-its value, so that back-pressure lands on the fabric and mesh ingress keeps
-moving.
+bits and wrap around. ``RECIRC_THRESHOLD`` withholds access heads while the
+recirculation buffer holds more beats than its value, so that back-pressure
+lands on the fabric. The rate of the mesh ingress under it is not
+specified.
 
 Table commands
 ^^^^^^^^^^^^^^
@@ -518,7 +526,9 @@ Requests that meet
    * - two updates of one counter in back-to-back cycles, or from both
        directions
      - both are counted
-   * - a host frame from each source for ``acc_out``
+   * - frames for ``acc_out`` from three sources: the frames from the mesh
+       side (deliveries, AP tunnel frames and mesh host frames, in one
+       order), host frames from the access side, and host frames of pass two
      - frames leave whole, each source in its own order; the order between
        sources is free
    * - access frames and pass-two frames for ``mesh_out``
@@ -552,12 +562,12 @@ time, and the ports are idle as stated below from then on.
   ``tready`` is withdrawn at that edge. Every frame inside the block is lost,
   and every table entry, counter and core register returns to its reset value.
   The block is ready within 300 cycles after ``rst_n`` rises. It then sends
-  one abort beat on each egress before any frame: ``tvalid``, ``tlast`` and
-  ``tuser[31:30]`` set, ``tkeep`` and ``tdata`` 0. The receiver drops that
-  beat together with any frame that it has open, so that a frame cut by the
-  reset is not joined to the next one. Each ingress discards beats up to and
-  including the first ``tlast`` after the reset, because the neighbour may be
-  in mid-frame. A core register request that is pending across the reset is
+  one abort beat on each egress before any frame: ``tvalid`` and ``tlast``
+  set, ``tuser`` 0xC0000000, ``tkeep`` and ``tdata`` 0. The receiver drops
+  that beat together with any frame that it has open, so that a frame cut by
+  the reset is not joined to the next one. Each ingress discards beats up to
+  and including the first ``tlast`` after the reset, because the neighbour
+  may be in mid-frame. A core register request that is pending across the reset is
   carried out after the clear, and one that had already run but was not yet
   acknowledged runs a second time. Because the reset also clears
   ``TABLE_DATA``, a ``TABLE_CMD`` write that runs after the clear writes an
@@ -569,9 +579,10 @@ time, and the ports are idle as stated below from then on.
   Hold it low for at least 8 cycles of ``mgmt_clk``. From the edge at which
   it acts, while it is low, ``reg_ack`` is 0 and ``reg_req`` is not taken. A
   request that was in progress is abandoned, and you issue it again: a table
-  command may still have taken effect. A request that you raise in the first
-  cycle after the reset is taken, and is answered once the core has finished any abandoned
-  request. Traffic is not affected.
+  command may still have taken effect. A request still raised when the reset
+  ends is taken as a new one, and so is one that you raise in the first cycle
+  after the reset. Either is answered once the core has finished any
+  abandoned request. Traffic is not affected.
 
 Both resets together have both effects. A reset of one domain never changes
 the other domain's registers.
@@ -579,10 +590,10 @@ the other domain's registers.
 Throughput
 ----------
 
-Each direction carries one beat a cycle at once, for frames of 64 bytes and
-up as received, with both egresses ready and no host frames. For each
-direction the busier of its ingress and egress carries a beat every cycle:
-the ingress when headers shrink or keep their length, the egress when they
-grow. The workload run measures this as ``beats_per_kcycle``, the smaller of
-the two directions' rates over a steady window of at least 4,000 cycles, in
-beats per 1,000 cycles.
+Each direction carries one beat a cycle at once, for frames of one kind in
+each direction, of 64 bytes and up as received, with both egresses ready
+and no host frames. For each direction the busier of its ingress and egress
+carries a beat every cycle: the ingress when headers shrink or keep their
+length, the egress when they grow. The workload run measures this as
+``beats_per_kcycle``, the smaller of the two directions' rates over a steady
+window of at least 4,000 cycles, in beats per 1,000 cycles.
