@@ -306,9 +306,10 @@ the inner frame length. IPv4 total length is P, IPv6 payload length is
 P - 40, UDP length is P less the IP header.
 
 A frame's stated length is the tuser length for ``acc_in`` and the length
-from the outer IP header for ``mesh_in`` (see Checks). A frame whose
-received length (up to ``tlast``) differs from its stated length is handled
-by its stated length:
+from the outer IP header for ``mesh_in`` (see Checks). Both ingresses take a
+frame of any received length, and no received length stops an ingress. A
+frame whose received length (up to ``tlast``) differs from its stated length
+is handled by its stated length:
 
 * shorter than stated: the missing bytes are sent as zeros, and the last
   frame made from it is marked bad;
@@ -324,9 +325,9 @@ Each frame marked bad is counted once in ``ACC_LENGTH_ERRORS`` or
 ``MESH_LENGTH_ERRORS`` by its ingress. A MOVED frame keeps its length error
 into pass two, where its last frame is marked bad. A host frame of pass two
 carries its length as sent and keeps its length error mark. A host frame of
-pass one from the mesh side ends at its own ``tlast`` and is never marked. A
-host frame from the access side and a host bypass frame follow the stated
-length like any access frame.
+pass one from the mesh side leaves unchanged at its own ``tlast``, whatever
+its length, and is never marked. A host frame from the access side and a
+host bypass frame follow the stated length like any access frame.
 
 Fragmentation
 ^^^^^^^^^^^^^
@@ -334,9 +335,9 @@ Fragmentation
 A frame into a peer tunnel whose outer packet length P exceeds the peer
 entry's path MTU is split into inner IPv4 fragments before encapsulation,
 if the inner frame (untagged, as received) has EtherType 0x0800, version 4,
-IHL 5 and DF clear, and its total length T fits the inner frame
-(14 + T is at most the inner frame length). Otherwise it goes to the host
-with ``MTU_EXCEEDED``.
+IHL 5 and DF clear, and its total length T is at least 20 and fits the
+inner frame (14 + T is at most the inner frame length). Otherwise it goes to
+the host with ``MTU_EXCEEDED``.
 
 Each piece is a whole inner frame: the inner MACs, the inner tag, EtherType
 0x0800, a copy of the inner IPv4 header, and a slice of the inner IPv4
