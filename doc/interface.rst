@@ -89,8 +89,8 @@ Egress side band
 Bits       Meaning on ``acc_out`` and ``mesh_out``
 =========  ===================================================================
 11:0       length of the frame as sent, in bytes (0 on ``acc_out`` for a
-           host frame from the mesh side, whose length is known only at its
-           last beat)
+           host frame of pass one from the mesh side, whose length is known
+           only at its last beat)
 23:12      ``acc_out``: VLAN (see the table of outcomes); ``mesh_out``: 0
 24         ``acc_out``: host mark; ``mesh_out``: 0
 29:25      ``acc_out``: reason code for a host frame, else 0; ``mesh_out``: 0
@@ -106,27 +106,51 @@ client's VLAN (12 bits) and a MAC address (48 bits). The ingress and the
 outer destination select the key and the client entry kind that the frame
 needs.
 
-===========================================  ===============  =========  =============================================
-Frame                                        Key              Kind       Leaves as
-===========================================  ===============  =========  =============================================
-``acc_in``, bit 24 set (host bypass)         none             none       unchanged on ``mesh_out``
-``acc_in``, bit 25 set (CAPWAP from an AP,   VLAN of tuser,   FOREIGN    outer header stripped, peer p's tunnel
-uplink at the point of attachment)           inner source                header inserted, on ``mesh_out``
-``acc_in``, native (downlink at the point    VLAN of tuser,   ANCHOR     peer p's tunnel header inserted, on
-of presence)                                 destination                 ``mesh_out``
-``mesh_in``, to the local anchor address     inner tag VLAN,  ANCHOR     outer header and inner tag stripped, on
-(uplink at the point of presence)            inner source                ``acc_out`` with the VLAN in tuser
-``mesh_in``, to the local foreign address    inner tag VLAN,  FOREIGN    outer header and inner tag stripped, AP a's
-(downlink at the point of attachment)        inner dest.                 CAPWAP header inserted, on ``acc_out``
-``mesh_in``, as the row above                as above         MOVED      stripped, recirculated with q, then peer q's
-                                                                         tunnel header inserted, on ``mesh_out``
-===========================================  ===============  =========  =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 8 36
+
+   * - Frame
+     - Key
+     - Kind
+     - Leaves as
+   * - ``acc_in``, bit 24 set (host bypass, whatever bit 25)
+     - none
+     - none
+     - unchanged on ``mesh_out``
+   * - ``acc_in``, bit 25 set (CAPWAP from an AP, uplink at the point of
+       attachment)
+     - VLAN of tuser, inner source
+     - FOREIGN
+     - outer header stripped, peer p's tunnel header inserted, on
+       ``mesh_out``
+   * - ``acc_in``, native (downlink at the point of presence)
+     - VLAN of tuser, destination
+     - ANCHOR
+     - peer p's tunnel header inserted, on ``mesh_out``
+   * - ``mesh_in``, to the local anchor address (uplink at the point of
+       presence)
+     - inner tag VLAN, inner source
+     - ANCHOR
+     - outer header and inner tag stripped, on ``acc_out`` with the VLAN in
+       tuser
+   * - ``mesh_in``, to the local foreign address (downlink at the point of
+       attachment)
+     - inner tag VLAN, inner dest.
+     - FOREIGN
+     - outer header and inner tag stripped, AP a's CAPWAP header inserted,
+       on ``acc_out``
+   * - ``mesh_in``, as the row above
+     - as above
+     - MOVED
+     - stripped, recirculated with q, then peer q's tunnel header inserted,
+       on ``mesh_out``
 
 Every other frame goes to the host: it leaves ``acc_out`` unchanged, with
 the host mark and a reason code. Every frame sent into a peer tunnel carries
-an inner 802.1Q tag with the client's VLAN (priority 0). Every frame
-delivered to the access side is untagged, and its VLAN is in ``acc_out``'s
-tuser.
+an inner 802.1Q tag with the client's VLAN (priority 0). A delivery or an
+AP tunnel frame on ``acc_out`` has its first inner tag removed (a second tag
+stays), and the client's VLAN is in ``acc_out``'s tuser.
 
 Parsing
 ^^^^^^^
@@ -166,9 +190,9 @@ For ``acc_in`` (a host bypass frame is sent unchanged without any check):
    fragment offset, or an IPv6 next header of 44: ``OUTER_FRAGMENT``; IHL not
    5, protocol not UDP, wrong UDP port, a CAPWAP field wrong, an inner frame
    shorter than 14 bytes (the stated length less the outer header) or a
-   tagged inner frame: ``MALFORMED``;
-#. for a native frame: stated length under 14, or a tagged frame:
-   ``MALFORMED``.
+   tagged inner frame (EtherType 0x8100 at byte 12): ``MALFORMED``;
+#. for a native frame: stated length under 14, or a tagged frame
+   (EtherType 0x8100 at byte 12): ``MALFORMED``.
 
 For ``mesh_in``:
 
@@ -270,7 +294,7 @@ source address of an AP tunnel is the local AP address.
 After the tunnel header, a frame into a peer tunnel carries the inner
 destination and source MAC, the inner tag with the client's VLAN, and the
 rest of the inner frame from its EtherType on. A frame into an AP tunnel
-carries the inner frame untagged.
+carries the inner frame without its first inner tag (see Forwarding).
 
 Lengths
 ^^^^^^^
@@ -282,9 +306,10 @@ the inner frame length. IPv4 total length is P, IPv6 payload length is
 P - 40, UDP length is P less the IP header.
 
 A frame's stated length is the tuser length for ``acc_in`` and the length
-from the outer IP header for ``mesh_in`` (see Checks). A frame whose
-received length (up to ``tlast``) differs from its stated length is handled
-by its stated length:
+from the outer IP header for ``mesh_in`` (see Checks). Both ingresses take a
+frame of any received length, and no received length stops an ingress. A
+frame whose received length (up to ``tlast``) differs from its stated length
+is handled by its stated length:
 
 * shorter than stated: the missing bytes are sent as zeros, and the last
   frame made from it is marked bad;
@@ -293,11 +318,16 @@ by its stated length:
 * longer than stated, from the mesh side: the extra bytes are Ethernet
   padding and are dropped without a mark.
 
+The checks read the bytes as received, past the stated length too, and
+missing bytes as zeros.
+
 Each frame marked bad is counted once in ``ACC_LENGTH_ERRORS`` or
 ``MESH_LENGTH_ERRORS`` by its ingress. A MOVED frame keeps its length error
-into pass two, where its last frame is marked bad. A host frame from the mesh side ends
-at its own ``tlast`` and is never marked. A host frame from the access side
-and a host bypass frame follow the stated length like any access frame.
+into pass two, where its last frame is marked bad. A host frame of pass two
+carries its length as sent and keeps its length error mark. A host frame of
+pass one from the mesh side leaves unchanged at its own ``tlast``, whatever
+its length, and is never marked. A host frame from the access side and a
+host bypass frame follow the stated length like any access frame.
 
 Fragmentation
 ^^^^^^^^^^^^^
@@ -305,9 +335,9 @@ Fragmentation
 A frame into a peer tunnel whose outer packet length P exceeds the peer
 entry's path MTU is split into inner IPv4 fragments before encapsulation,
 if the inner frame (untagged, as received) has EtherType 0x0800, version 4,
-IHL 5 and DF clear, and its total length T fits the inner frame
-(14 + T is at most the inner frame length). Otherwise it goes to the host
-with ``MTU_EXCEEDED``.
+IHL 5 and DF clear, and its total length T is at least 20 and fits the
+inner frame (14 + T is at most the inner frame length). Otherwise it goes to
+the host with ``MTU_EXCEEDED``.
 
 Each piece is a whole inner frame: the inner MACs, the inner tag, EtherType
 0x0800, a copy of the inner IPv4 header, and a slice of the inner IPv4
@@ -317,12 +347,12 @@ payload. The slice size is
 
 where H is the IP header and tunnel header (20 or 40, plus 16 or 2). If D is
 under 8, the frame goes to the host with ``MTU_EXCEEDED``. The payload of
-N = T - 20 bytes makes ceil(N / D) pieces, each of D bytes but the last. In
-piece k the inner header has total length 20 plus the slice, fragment
-offset equal to the original offset plus k * D / 8, MF set in every piece but
-the last, and the original MF in the last; its checksum is recomputed, and
-every other field is copied. Bytes of the inner frame after its IPv4 packet
-are dropped. Each piece gets its own tunnel header and counts as a frame
+N = T - 20 bytes makes ceil(N / D) pieces, and one for N = 0, each of D
+bytes but the last. In piece k the inner header has total length 20 plus the
+slice, fragment offset equal to the original offset plus k * D / 8, MF set
+in every piece but the last, and the original MF in the last; its checksum
+is recomputed, and every other field is copied. Bytes of the inner frame
+after its IPv4 packet are dropped. Each piece gets its own tunnel header and counts as a frame
 for the peer's transmit counter and in ``FRAGMENTS``. The block may leave up
 to four idle cycles on ``mesh_out`` between pieces.
 
@@ -390,12 +420,22 @@ Per-peer counters
 Each peer entry has a transmit and a receive counter word of 64 bits: frames
 in bits 63:40 and bytes in bits 39:0, each wrapping around. A frame sent on
 ``mesh_out`` into peer p's tunnel (each fragment piece too) adds one frame
-and its length as sent to transmit counter p when its last beat leaves. A
-tunnel frame from the mesh side adds one frame and its stated length to a
-receive counter when it has been delivered to ``acc_out`` or written into
-the recirculation buffer: the counter of peer p for ANCHOR and FOREIGN
-entries, and of the receive peer for MOVED entries. Host frames and host
-bypass frames are not counted per peer.
+and its length as sent to transmit counter p. A tunnel frame from the mesh
+side that is delivered to ``acc_out`` or written into the recirculation
+buffer adds one frame and its stated length to a receive counter: the
+counter of peer p for ANCHOR and FOREIGN entries, and of the receive peer
+for MOVED entries. Host frames and host bypass frames are not counted per
+peer.
+
+Every counter but ``HOST_FRAMES`` takes a frame when its last beat leaves
+its payload path for the egress, or enters the recirculation buffer. On
+``mesh_out``, and for a frame from the mesh side on ``acc_out``, the egress
+port's output and skid registers may then still hold up to two beats of the
+frame, so a read while the egress stalls can count a frame whose last beat
+has not left. A host frame from the access side passes one more register
+first, where it also waits for any frame from the mesh side that holds
+``acc_out`` to end, so ``ACC_LENGTH_ERRORS`` can count it that much earlier.
+``HOST_FRAMES`` takes a frame when its first beat leaves ``acc_out``.
 
 Register port
 -------------
@@ -409,7 +449,10 @@ byte addresses of 32-bit registers, and bits 1:0 are ignored. A read of an
 address that is not listed returns 0, and a write to it or to a read-only
 register is acknowledged and has no effect.
 
-``ID`` and ``STATUS`` live in the ``mgmt_clk`` domain and answer at once.
+``ID`` and ``STATUS`` live in the ``mgmt_clk`` domain and raise ``reg_ack``
+two cycles of ``mgmt_clk`` after ``reg_req`` rises. ``core_ready`` reaches
+``STATUS`` through a two-flop synchronizer, so it may be up to three cycles
+of ``mgmt_clk`` old.
 Every other register lives in the ``clk`` domain, and an access to it
 crosses to the core and back. A core access waits while the core is in
 reset or clearing, and is carried out when ``STATUS.core_ready`` is 1.
@@ -441,10 +484,10 @@ Address  Name                    Type  Reset       Content
 =======  ======================  ====  ==========  ==============================
 
 Bits that the table does not list read 0. The read-only counters are 32
-bits and wrap around. ``RECIRC_THRESHOLD``
-withholds access heads while the recirculation buffer holds more beats than
-its value, so that back-pressure lands on the fabric and mesh ingress keeps
-moving.
+bits and wrap around. ``RECIRC_THRESHOLD`` withholds access heads while the
+recirculation buffer holds more beats than its value, so that back-pressure
+lands on the fabric. The rate of the mesh ingress under it is not
+specified.
 
 Table commands
 ^^^^^^^^^^^^^^
@@ -463,57 +506,69 @@ and read back as written.
 Requests that meet
 ^^^^^^^^^^^^^^^^^^
 
-==============================================  ================================================
-Requests                                        Outcome
-==============================================  ================================================
-a table write and lookups of the same entry     each lookup sees either the old or the new entry
-in flight                                       whole: a frame whose head was taken before the
-                                                write sees the old one, one taken after it the
-                                                new one. Every frame whose first beat enters
-                                                after ``reg_ack`` rises sees the new entry.
-a table write and frames in pass two            pass two reads peer entry q alone, at its own
-                                                time; the old-or-new rule holds for that entry
-a counter read and counter updates              the read includes every update made before the
-                                                command reached the core and none made after its
-                                                acknowledge; those in between may or may not be in
-two updates of one counter in back-to-back      both are counted
-cycles, or from both directions
-a host frame from each source for ``acc_out``   frames leave whole, each source in its own order;
-                                                the order between sources is free
-access frames and pass-two frames for           each source in its own order; the order between
-``mesh_out``                                    them is free
-a host frame from the access side while         it waits for the mesh-to-access frame to end, and
-``acc_out`` is busy                             the mesh-bound access frames behind it wait too
-a register write and traffic                    frames in the block when the write is made may
-                                                see either value; every frame whose first beat
-                                                enters after ``reg_ack`` rises sees the new one
-==============================================  ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - a table write and lookups of the same entry in flight
+     - each lookup sees either the old or the new entry whole: a frame whose
+       head was taken before the write sees the old one, one taken after it
+       the new one. Every frame whose first beat enters after ``reg_ack``
+       rises sees the new entry.
+   * - a table write and frames in pass two
+     - pass two reads peer entry q alone, at its own time; the old-or-new
+       rule holds for that entry
+   * - a counter read and counter updates
+     - the read includes every update made before the command reached the
+       core and none made after its acknowledge; those in between may or may
+       not be in
+   * - two updates of one counter in back-to-back cycles, or from both
+       directions
+     - both are counted
+   * - frames for ``acc_out`` from three sources: the frames from the mesh
+       side (deliveries, AP tunnel frames and mesh host frames, in one
+       order), host frames from the access side, and host frames of pass two
+     - frames leave whole, each source in its own order; the order between
+       sources is free
+   * - access frames and pass-two frames for ``mesh_out``
+     - each source in its own order; the order between them is free
+   * - a host frame from the access side while ``acc_out`` is busy
+     - it waits for the mesh-to-access frame to end, and the mesh-bound
+       access frames behind it wait too
+   * - a register write and traffic
+     - frames in the block when the write is made may see either value;
+       every frame whose first beat enters after ``reg_ack`` rises sees the
+       new one
 
 Resets
 ------
 
 Each clock domain has its own reset. Both are asserted low at any time, and
 each enters and leaves through a three-stage synchronizer in its own domain.
-A reset therefore acts from the fifth rising edge of its own clock after its
-pin falls, and the ports are idle as stated below from then on.
+A reset therefore acts from the fourth rising edge of its own clock after its
+pin falls, or the fifth if the pin falls within the first stage's setup
+time, and the ports are idle as stated below from then on.
 
 ``rst_n`` (core)
   Hold it low for at least 8 cycles of ``clk``. ``acc_in_tready`` and
   ``mesh_in_tready`` fall one cycle before the reset acts inside, so that no
   beat is taken while the logic behind them is in reset. A beat taken before
-  then belongs to a frame that is lost. From then on, while ``rst_n`` is low and while
-  the core clears its tables afterwards (256 cycles, leaving every table
-  word 0), ``acc_in_tready``,
+  then belongs to a frame that is lost. From the edge at which the reset
+  acts, while ``rst_n`` is low and while the core clears its tables
+  afterwards (256 cycles, leaving every table word 0), ``acc_in_tready``,
   ``mesh_in_tready``, ``acc_out_tvalid`` and ``mesh_out_tvalid`` are 0 and
-  ``STATUS.core_ready`` reads 0. Every frame inside the block is lost, and
-  every table entry, counter and core register returns to its reset value.
+  ``STATUS.core_ready`` reads 0. An egress beat that is stalled by its
+  ``tready`` is withdrawn at that edge. Every frame inside the block is lost,
+  and every table entry, counter and core register returns to its reset value.
   The block is ready within 300 cycles after ``rst_n`` rises. It then sends
-  one abort beat on each egress before any frame: ``tvalid``, ``tlast`` and
-  ``tuser[31:30]`` set, ``tkeep`` and ``tdata`` 0. The receiver drops that
-  beat together with any frame that it has open, so that a frame cut by the
-  reset is not joined to the next one. Each ingress discards beats up to and
-  including the first ``tlast`` after the reset, because the neighbour may be
-  in mid-frame. A core register request that is pending across the reset is
+  one abort beat on each egress before any frame: ``tvalid`` and ``tlast``
+  set, ``tuser`` 0xC0000000, ``tkeep`` and ``tdata`` 0. The receiver drops
+  that beat together with any frame that it has open, so that a frame cut by
+  the reset is not joined to the next one. Each ingress discards beats up to
+  and including the first ``tlast`` after the reset, because the neighbour
+  may be in mid-frame. A core register request that is pending across the reset is
   carried out after the clear, and one that had already run but was not yet
   acknowledged runs a second time. Because the reset also clears
   ``TABLE_DATA``, a ``TABLE_CMD`` write that runs after the clear writes an
@@ -522,12 +577,13 @@ pin falls, and the ports are idle as stated below from then on.
   been erased by the reset.
 
 ``mgmt_rst_n`` (register port)
-  Hold it low for at least 8 cycles of ``mgmt_clk``. While it is low
-  ``reg_ack`` is 0 and ``reg_req`` is not taken. A request that was in
-  progress is abandoned, and you issue it again: a table command may still
-  have taken effect. A request that you raise in the first cycle after the
-  reset is taken, and is answered once the core has finished any abandoned
-  request. Traffic is not affected.
+  Hold it low for at least 8 cycles of ``mgmt_clk``. From the edge at which
+  it acts, while it is low, ``reg_ack`` is 0 and ``reg_req`` is not taken. A
+  request that was in progress is abandoned, and you issue it again: a table
+  command may still have taken effect. A request still raised when the reset
+  ends is taken as a new one, and so is one that you raise in the first cycle
+  after the reset. Either is answered once the core has finished any
+  abandoned request. Traffic is not affected.
 
 Both resets together have both effects. A reset of one domain never changes
 the other domain's registers.
@@ -535,10 +591,10 @@ the other domain's registers.
 Throughput
 ----------
 
-Each direction carries one beat a cycle at once, for frames of 64 bytes and
-up as received, with both egresses ready and no host frames. For each
-direction the busier of its ingress and egress carries a beat every cycle:
-the ingress when headers shrink or keep their length, the egress when they
-grow. The workload run measures this as ``beats_per_kcycle``, the smaller of
-the two directions' rates over a steady window of at least 4,000 cycles, in
-beats per 1,000 cycles.
+Each direction carries one beat a cycle at once, for frames of one kind in
+each direction, of 64 bytes and up as received, with both egresses ready
+and no host frames. For each direction the busier of its ingress and egress
+carries a beat every cycle: the ingress when headers shrink or keep their
+length, the egress when they grow. The workload run measures this as
+``beats_per_kcycle``, the smaller of the two directions' rates over a steady
+window of at least 4,000 cycles, in beats per 1,000 cycles.
