@@ -93,6 +93,10 @@ package mtf_tb_env_pkg;
     seen_frame_t captured_acc[$];
     seen_frame_t captured_mesh[$];
     bit capture_mesh;
+    bit hold_egress;
+    longint seen_frames[2];
+    bit record_predictions;
+    prediction_list_t predictions;
     longint moved_sent;
     longint inspected;
 
@@ -191,6 +195,11 @@ package mtf_tb_env_pkg;
         model.mesh_frame(frame.data);
       end
       old_outputs = take(model);
+      if (record_predictions) begin
+        foreach (old_outputs[i]) begin
+          predictions.push_back(old_outputs[i]);
+        end
+      end
       has_new = 0;
       if (alt_model != null) begin
         if (ingress == 0) begin
@@ -219,6 +228,7 @@ package mtf_tb_env_pkg;
 
     function void observe(int port, seen_frame_t frame);
       int origin;
+      seen_frames[port]++;
       if (verbose) begin
         $display("BENCH seen on %s: %0d bytes, tuser %h, bad %0d; %0d expected there", scoreboard::port_name(port),
                  frame.data.size(), frame.tuser, frame.bad, board.outstanding_on(port));
@@ -250,6 +260,12 @@ package mtf_tb_env_pkg;
         while (mesh_source.sent.size() > 0) begin
           feed(1, mesh_source.sent[0]);
           mesh_source.sent.delete(0);
+        end
+
+        // A frame longer than its stated length can leave before its own last beat is taken, so
+        // with hold_egress set the frames seen wait until no ingress frame is in progress.
+        if (hold_egress && (acc_source.busy || mesh_source.busy)) begin
+          continue;
         end
         while (acc_sink.frames.size() > 0) begin
           observe(PORT_ACC, acc_sink.frames[0]);
@@ -932,6 +948,10 @@ package mtf_tb_env_pkg;
       inspect_frames = 0;
       capture_acc = 0;
       capture_mesh = 0;
+      hold_egress = 0;
+      record_predictions = 0;
+      seen_frames[0] = 0;
+      seen_frames[1] = 0;
       moved_sent = 0;
       inspected = 0;
       core_low_edges = 0;

@@ -49,6 +49,7 @@ package mtf_tb_scoreboard_pkg;
     longint matched[2];
     longint new_choices;
     longint old_choices;
+    bit resync;
 
     function new();
       foreach (queues[i]) begin
@@ -60,6 +61,7 @@ package mtf_tb_scoreboard_pkg;
       matched[1] = 0;
       new_choices = 0;
       old_choices = 0;
+      resync = 0;
       reset_order();
     endfunction
 
@@ -229,7 +231,43 @@ package mtf_tb_scoreboard_pkg;
         end
       end
       report_mismatch(port, seen);
+      if (resync) begin
+        drop_head(port, seen);
+      end
       return 0;
+    endfunction
+
+    // Drop the expected frame that a mismatched frame most likely stood for, so that the frames
+    // behind it are judged against their own predictions. That is the queue head of the same
+    // size, else the oldest head.
+    function void drop_head(int port, seen_frame_t seen);
+      int chosen_origin;
+      int oldest;
+      chosen_origin = -1;
+      oldest = 32'h7FFF_FFFF;
+      for (int o = 0; o < 3; o++) begin
+        slot_queue queue;
+        queue = queues[3 * port + o];
+        while (queue.items.size() > 0 && dead(queue.items[0])) begin
+          queue.items.delete(0);
+        end
+        if (queue.items.size() == 0) begin
+          continue;
+        end
+        if (queue.items[0].frame.data.size() == seen.data.size()) begin
+          chosen_origin = o;
+          break;
+        end
+        if (queue.items[0].order < oldest) begin
+          oldest = queue.items[0].order;
+          chosen_origin = o;
+        end
+      end
+      if (chosen_origin >= 0) begin
+        slot_queue queue;
+        queue = queues[3 * port + chosen_origin];
+        queue.items.delete(0);
+      end
     endfunction
 
     function void report_mismatch(int port, seen_frame_t seen);
