@@ -88,7 +88,11 @@
       "+test=core_reset",
       "+test=core_reset_reg",
       "+test=mgmt_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=full_buffer",
+      "+test=long_frames",
+      "+test=inner_length",
+      "+test=cut_header"
     ]
   },
   "spec": "doc/specification.rst",
