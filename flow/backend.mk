@@ -181,7 +181,8 @@ cell-shares: $(BUILD)/final.def
 
 # Routed layout check
 # Unrouted nets, supply pins, router violations and slack of a routed stage; violations and negative
-# slack pass only while signoff/pending lists them.
+# slack pass only while signoff/pending lists them, and only while they read no worse than the figure
+# that begins their row.
 ROUTE_CHECK_STAGE ?= 11_route
 route-check: $(BUILD)/$(ROUTE_CHECK_STAGE).odb
 	DEF=$(BUILD)/$(ROUTE_CHECK_STAGE).def DRC=$(REPORT_DIR)/$(ROUTE_CHECK_STAGE).drc TIMING=$(REPORT_DIR)/$(ROUTE_CHECK_STAGE).timing \

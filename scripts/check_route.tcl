@@ -7,14 +7,37 @@ set timing_file $::env(TIMING)
 set pending_file $::env(PENDING)
 set failures 0
 
-proc verdict {ok text {key ""}} {
+# A miss passes only while signoff/pending lists its key, and only while the figure is no worse than
+# the row's. The row's text starts with that figure (a slack in ps or a count of markers), and the
+# measured figure is rounded to the row's digits before the two are compared.
+proc verdict {ok text {key ""} {measured ""} {unit ""} {worse ""}} {
   if {$ok} {
-    puts "route: ok   $text"
-  } elseif {$key ne "" && [lsearch -exact $::pending $key] >= 0} {
-    puts "route: open $text (listed in signoff/pending as $key)"
-  } else {
+    if {$key ne "" && [dict exists $::pending $key]} {
+      puts "route: ok   $text (signoff/pending still lists $key, and the row can go)"
+    } else {
+      puts "route: ok   $text"
+    }
+    return
+  }
+  if {$key eq "" || ![dict exists $::pending $key]} {
     puts "route: FAIL $text"
     incr ::failures
+    return
+  }
+  set row [dict get $::pending $key]
+  if {![regexp "^(-?\\d+(?:\\.\\d+)?) $unit\\M" $row -> listed] || ![string is double -strict $measured]} {
+    puts "route: FAIL $text (the row $key in signoff/pending does not start with a figure in $unit)"
+    incr ::failures
+    return
+  }
+  set point [string first . $listed]
+  set digits [expr {$point < 0 ? 0 : [string length $listed] - $point - 1}]
+  set rounded [format "%.${digits}f" $measured]
+  if {($worse eq "lower" && $rounded < $listed) || ($worse eq "higher" && $rounded > $listed)} {
+    puts "route: FAIL $text, worse than the $listed $unit that signoff/pending lists as $key"
+    incr ::failures
+  } else {
+    puts "route: open $text (signoff/pending lists $key at $listed $unit)"
   }
 }
 
@@ -25,10 +48,10 @@ foreach file [list $def_file $drc_file $timing_file $pending_file] {
     exit 1
   }
 }
-set pending {}
+set pending [dict create]
 foreach line [split [read [open $pending_file]] "\n"] {
-  if {[regexp {^(\S+)\s} $line -> key]} {
-    lappend pending $key
+  if {[regexp {^(\S+)\s+(.*)$} $line -> key text]} {
+    dict set pending $key $text
   }
 }
 read_lef $tech_lef
@@ -85,7 +108,7 @@ foreach line [split [read [open $drc_file]] "\n"] {
     incr markers
   }
 }
-verdict [expr {$markers == 0}] "$markers router violations in $drc_file" route_drc
+verdict [expr {$markers == 0}] "$markers router violations in $drc_file" route_drc $markers markers higher
 
 # Read the slack
 # The final report gives the worst setup slack at the slow corner and hold at the fast one.
@@ -98,12 +121,12 @@ foreach line [split [read [open $timing_file]] "\n"] {
     set hold $value
   }
 }
-if {$setup eq "" || $hold eq ""} {
-  puts "route: FAIL no worst slack lines in $timing_file"
+if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+  puts "route: FAIL no worst slack figures in $timing_file (setup '$setup', hold '$hold')"
   exit 1
 }
-verdict [expr {$setup >= 0}] "worst setup slack $setup ps" setup_slack
-verdict [expr {$hold >= 0}] "worst hold slack $hold ps" hold_slack
+verdict [expr {$setup >= 0}] "worst setup slack $setup ps" setup_slack $setup ps lower
+verdict [expr {$hold >= 0}] "worst hold slack $hold ps" hold_slack $hold ps lower
 
 if {$failures} {
   puts "route: $failures failed"
