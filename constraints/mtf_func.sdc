@@ -10,8 +10,9 @@ set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test pins
-# Sign-off holds the test pins at 0 in this mode. The flow leaves them free, so shift paths get their
-# hold repair from this file too.
+# Sign-off sets SIGNOFF_MODE and holds the test pins at 0 in this mode, as the chip does. The flow
+# leaves them free, so shift paths get their hold repair from this file too. The hand-off SDC, models
+# and view check set SIGNOFF_MODE as sign-off does, so they carry its case analysis.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 }

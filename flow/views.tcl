@@ -32,6 +32,12 @@ read_db $build_dir/final.odb
 set spef_corner [expr {$corner eq "typical" ? "slow" : $corner}]
 read_spef $build_dir/final_$spef_corner.spef
 
+# Hold the test pins as sign-off does
+# The chip ties test_mode and scan_en to 0 in function, so the models take sign-off's func mode, in
+# which the SDC holds them at 0. The flow's own timing leaves them free, because its repair must see
+# the shift paths.
+set ::env(SIGNOFF_MODE) func
+
 # Read the constraints without driving cells
 # The model would count the clock port's driving cell into every arc, which makes hold at the chip
 # level look better than it is. The chip's own tree and port logic drive the pins instead.
