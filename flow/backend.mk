@@ -147,8 +147,9 @@ handoff: gds views $(CLOCK_REPORT)
 # View check
 # The hand-off folder is read as the chip team reads it. The abstract and each corner's model, under a
 # top that holds only the block, time a few inputs to their registers, and each slack must lie within
-# VIEW_CHECK_TOLERANCE of the same path in the flat block. The pins of the abstract must match the
-# pin shapes of the GDS. Every step runs even when one fails.
+# VIEW_CHECK_TOLERANCE of the same path in the flat block. Both sides take sign-off's func mode, and
+# the hand-off SDC must hold the same inputs by case analysis as the flat block does. The pins of the
+# abstract must match the pin shapes of the GDS. Every step runs even when one fails.
 VIEW_CHECK_VIEWS ?= $(HANDOFF_DIR)
 VIEW_CHECK_DIR ?= $(BUILD)/check_views
 VIEW_CHECK_PORTS ?= acc_in_tdata[0] mesh_out_tready reg_wdata[0]
@@ -159,14 +160,14 @@ check-views:
 	@status=0; \
 	for corner in slow fast; do \
 	  echo "check-views: flat block at the $$corner corner"; \
-	  rm -f $(VIEW_CHECK_DIR)/flat_$$corner.tsv; \
+	  rm -f $(VIEW_CHECK_DIR)/flat_$$corner.tsv $(VIEW_CHECK_DIR)/flat_$$corner.held; \
 	  CORNER=$$corner NETLIST=$(VIEW_CHECK_VIEWS)/mtf.v SPEF=$(VIEW_CHECK_VIEWS)/mtf_$$corner.spef SDC=$(FLOW_SDC) \
-	    PORTS="$(VIEW_CHECK_PORTS)" RESULT=$(VIEW_CHECK_DIR)/flat_$$corner.tsv \
+	    PORTS="$(VIEW_CHECK_PORTS)" RESULT=$(VIEW_CHECK_DIR)/flat_$$corner.tsv HELD=$(VIEW_CHECK_DIR)/flat_$$corner.held \
 	    $(PNR) $(PNR_LOG) $(VIEW_CHECK_DIR)/flat_$$corner.log scripts/port_timing.tcl > /dev/null 2>&1 || status=1; \
 	  grep "^port_timing:" $(VIEW_CHECK_DIR)/flat_$$corner.log; \
 	  echo "check-views: abstract at the $$corner corner"; \
-	  VIEWS=$(VIEW_CHECK_VIEWS) CORNER=$$corner FLAT=$(VIEW_CHECK_DIR)/flat_$$corner.tsv WORK=$(VIEW_CHECK_DIR) \
-	    TOLERANCE=$(VIEW_CHECK_TOLERANCE) $(CHECKER) scripts/check_views.tcl > $(VIEW_CHECK_DIR)/abstract_$$corner.log 2>&1 || status=1; \
+	  VIEWS=$(VIEW_CHECK_VIEWS) CORNER=$$corner FLAT=$(VIEW_CHECK_DIR)/flat_$$corner.tsv HELD=$(VIEW_CHECK_DIR)/flat_$$corner.held \
+	    WORK=$(VIEW_CHECK_DIR) TOLERANCE=$(VIEW_CHECK_TOLERANCE) $(CHECKER) scripts/check_views.tcl > $(VIEW_CHECK_DIR)/abstract_$$corner.log 2>&1 || status=1; \
 	  grep "^check_views:" $(VIEW_CHECK_DIR)/abstract_$$corner.log || { echo "check-views: FAIL no result, see $(VIEW_CHECK_DIR)/abstract_$$corner.log"; status=1; }; \
 	done; \
 	echo "check-views: pins of the abstract in the GDS"; \

@@ -6,11 +6,12 @@ set corner $::env(CORNER)
 set flat_file $::env(FLAT)
 set work_dir $::env(WORK)
 set tolerance $::env(TOLERANCE)
+set held_file $::env(HELD)
 set lef_file $view_dir/mtf.lef
 set lib_file $view_dir/mtf_$corner.lib
 set sdc_file $view_dir/mtf_func.sdc
 
-foreach file [list $lef_file $lib_file $sdc_file $flat_file] {
+foreach file [list $lef_file $lib_file $sdc_file $flat_file $held_file] {
   if {![file readable $file]} {
     puts "check_views: FAIL cannot read $file"
     exit 1
@@ -63,10 +64,10 @@ read_verilog $top_file
 link_design mtf_top
 puts "check_views: $lef_file and $lib_file under a top of [llength $names] ports"
 
-# Take the clocks of the block's own constraints
+# Take the clocks and the case analysis of the block's own constraints
 set sdc [open $sdc_file]
 foreach line [split [read $sdc] "\n"] {
-  if {[regexp {^(create_clock|set_clock_uncertainty) } $line]} {
+  if {[regexp {^(create_clock|set_clock_uncertainty|set_case_analysis) } $line]} {
     eval $line
   }
 }
@@ -89,6 +90,39 @@ close $flat
 if {[lindex $lines 0] ne [join {port setup_clock setup_arrival setup_slack setup_end hold_clock hold_arrival hold_slack hold_end} "\t"]} {
   puts "check_views: FAIL $flat_file has no header"
   exit 1
+}
+
+# Compare the held inputs with the flat block's
+# The flat block is timed in sign-off's func mode, so the hand-off SDC must hold the same inputs.
+set held {}
+foreach port [all_inputs] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value in {0 1}} {
+    lappend held "[get_full_name $port]=$value"
+  }
+}
+set held [lsort $held]
+set source [open $held_file]
+set flat_held [string trim [read $source]]
+close $source
+set cases_same [expr {$held eq $flat_held}]
+if {$cases_same} {
+  puts "check_views: $sdc_file holds the same inputs as sign-off's func mode: $held"
+} else {
+  puts "check_views: FAIL $sdc_file holds {$held}, the flat block in sign-off's func mode {$flat_held}"
+}
+
+# Check that the model has no arcs on the held inputs
+# A model written with the test pins free keeps setup and hold arcs on them, which the chip would time
+# although it ties those pins.
+foreach entry $flat_held {
+  set name [lindex [split $entry =] 0]
+  set sources [lmap edge [get_timing_edges -to [get_pins u_mtf/$name]] {get_full_name [get_property $edge from_pin]}]
+  set arcs [lsearch -all -inline -glob $sources u_mtf/*]
+  if {[llength $arcs]} {
+    puts "check_views: FAIL $lib_file has [llength $arcs] arcs on $name, which sign-off's func mode holds"
+    set cases_same 0
+  }
 }
 
 # Time each port through the model
@@ -131,8 +165,8 @@ foreach line [lrange $lines 1 end] {
   }
 }
 
-if {$failures || !$compared} {
-  puts "check_views: FAIL $failures of $compared slacks at the $corner corner differ by more than $tolerance ps or are missing"
+if {$failures || !$compared || !$cases_same} {
+  puts "check_views: FAIL $failures of $compared slacks at the $corner corner differ by more than $tolerance ps or are missing[expr {$cases_same ? "" : ", and the case analysis is not sign-off's"}]"
   exit 1
 }
 puts "check_views: PASS $compared slacks at the $corner corner within $tolerance ps of the flat block"

@@ -7,6 +7,7 @@ set spef_file $::env(SPEF)
 set sdc_file $::env(SDC)
 set ports $::env(PORTS)
 set result_file $::env(RESULT)
+set held_file $::env(HELD)
 
 # Read the routed netlist at one corner
 foreach file [list $netlist $spef_file $sdc_file] {
@@ -27,8 +28,9 @@ link_design mtf
 read_spef $spef_file
 
 # Read the constraints as the views were written
-# The Liberty models were written without the ports' driving cells, so the flat block is timed without
-# them too.
+# The Liberty models were written without the ports' driving cells and in sign-off's func mode, which
+# holds the test pins at 0, so the flat block is timed the same way.
+set ::env(SIGNOFF_MODE) func
 rename set_driving_cell block_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
@@ -36,6 +38,17 @@ read_sdc $sdc_file
 rename set_driving_cell {}
 rename block_set_driving_cell set_driving_cell
 puts "port_timing: $netlist with $spef_file at the $corner corner"
+
+# List the inputs that the case analysis holds
+set held {}
+foreach port [all_inputs] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value in {0 1}} {
+    lappend held "[get_full_name $port]=$value"
+  }
+}
+set held [lsort $held]
+puts "port_timing: inputs held by case analysis: $held"
 
 # Time each input to its registers
 # The arrival at the port holds the neighbour's clock latency, which the abstract's top must repeat.
@@ -75,5 +88,8 @@ if {$failures} {
 set result [open $result_file w]
 puts $result [join {port setup_clock setup_arrival setup_slack setup_end hold_clock hold_arrival hold_slack hold_end} "\t"]
 puts $result [join $rows "\n"]
+close $result
+set result [open $held_file w]
+puts $result $held
 close $result
 puts "port_timing: wrote [llength $rows] ports to $result_file"
