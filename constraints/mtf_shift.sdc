@@ -43,6 +43,11 @@ set_output_delay {*}$core_edge -max 2000 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
 # Resets
-# The resets stay asynchronous under the tester and pass through their synchronizers as in function.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n mgmt_rst_n}]
-set_false_path -hold -from [get_ports {rst_n mgmt_rst_n}]
+# In shift, test_mode takes each reset pin straight to its reset and past its synchronizer, so the
+# pin reaches the reset flops and the forced gate enables in the same cycle. The tester therefore
+# drives the resets as it drives the other inputs, and they keep the same budget on their own clock
+# with setup and hold checked.
+set_input_delay {*}$core_edge -max 2000 [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
+set_input_delay {*}$mgmt_edge -max 2000 [get_ports mgmt_rst_n]
+set_input_delay {*}$mgmt_edge -min 0 [get_ports mgmt_rst_n]
