@@ -89,10 +89,7 @@
       "+test=core_reset_reg",
       "+test=mgmt_reset",
       "+test=both_resets",
-      "+test=full_buffer",
-      "+test=long_frames",
-      "+test=inner_length",
-      "+test=cut_header"
+      "+test=lengths"
     ]
   },
   "spec": "doc/specification.rst",

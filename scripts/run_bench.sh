@@ -12,7 +12,7 @@ period=0.68
 mkdir -p "$out"
 
 runs=(workload stress fragment tables forwarding errors backpressure core_reset core_reset_reg mgmt_reset both_resets
-      full_buffer long_frames inner_length cut_header)
+      lengths)
 reset_runs=(core_reset core_reset_reg mgmt_reset both_resets)
 if [ ${#only[@]} -gt 0 ]; then
   runs=("${only[@]}")

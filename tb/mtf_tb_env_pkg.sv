@@ -1021,10 +1021,7 @@ package mtf_tb_env_pkg;
         "core_reset_reg": run_core_reset_register();
         "mgmt_reset": run_mgmt_reset();
         "both_resets": run_both_resets();
-        "full_buffer": run_full_buffer();
-        "long_frames": run_long_frames();
-        "inner_length": run_inner_length();
-        "cut_header": run_cut_header();
+        "lengths": run_lengths();
         default: bench_fail($sformatf("unknown test %s", test_name));
       endcase
 

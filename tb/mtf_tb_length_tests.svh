@@ -495,3 +495,11 @@
     cut_after("untagged frame cut to 32 bytes, anchor 10.10.0.0", 32'h0A0A_0000, 0, 32, REASON_MALFORMED);
     end_run();
   endtask
+
+  // lengths: full buffers, long frames, short inner lengths and cut mesh headers
+  task run_lengths();
+    run_full_buffer();
+    run_long_frames();
+    run_inner_length();
+    run_cut_header();
+  endtask
