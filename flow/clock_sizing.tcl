@@ -5,8 +5,9 @@
 
 # Aim and floor, in ps at SS
 # The cap is 380 ps and the skew limit 60 ps. Leaves above the aim are sized, which leaves some ps
-# for the stages behind this one, and no sink may come earlier than the floor, 1 ps above the port
-# register window's 320 ps.
+# for the stages behind this one, and no change may bring a sink earlier than the floor, 1 ps above
+# the port register window's 320 ps. A sink that the tree already puts earlier (an early macro clock
+# pin) must not come earlier still, so the floor of a trial is the lower of the two.
 set clock_aim 374.0
 set window_floor 321.0
 
@@ -325,7 +326,7 @@ proc trim_latest {round} {
         set value [get_property $target arrival_max_rise]
         if {$value < $first_value - 0.05} {
           lassign [extremes $pins] trial_low trial_high
-          if {$trial_low >= $::window_floor && $trial_high <= $high + 0.01} {
+          if {$trial_low >= min($::window_floor, $low) && $trial_high <= $high + 0.01} {
             lappend trials [list $master $value $value]
           }
         }
@@ -361,8 +362,8 @@ set trim_paths 16
 # layout: clkbuf_leaf_1019 with three gates behind another leaf buffer whose input slew is 79 ps).
 # The clock cell at the head of each level of the latest sink's path is tried on the net one level
 # up, skipping its driver, in a trial on the routed and extracted wires; it stays there where the
-# latest sink over the whole tree comes earlier by 0.3 ps or more with every sink above the
-# window's floor, and the trial is taken back otherwise. A driver left without load goes.
+# latest sink over the whole tree comes earlier by 0.3 ps or more with no sink below the trial's
+# floor, and the trial is taken back otherwise. A driver left without load goes.
 proc lift_latest {} {
   set pins [clock_pins]
   set lifted 0
@@ -389,7 +390,7 @@ proc lift_latest {} {
       $pin connect $new_net
       route_again "lifting [$cell getName]"
       lassign [extremes $pins] trial_low trial_high
-      set keep [expr {$trial_low >= $::window_floor && $trial_high < $high - 0.3}]
+      set keep [expr {$trial_low >= min($::window_floor, $low) && $trial_high < $high - 0.3}]
       puts [format "$::clock_log: lift round %d, %s from %s onto %s %s, clock pins %.1f to %.1f ps (before %.1f to %.1f)" \
         $round [$cell getName] [$old_net getName] [$new_net getName] [expr {$keep ? "kept" : "taken back"}] \
         $trial_low $trial_high $low $high]
@@ -399,14 +400,15 @@ proc lift_latest {} {
       }
       keep_trial
       if {![llength [loads_of $old_net]]} {
+        set parent_name [$parent getName]
         global_route -start_incremental
         odb::dbInst_destroy $parent
         odb::dbNet_destroy $old_net
         if {[$new_net getWire] ne "NULL"} {
           odb::dbWire_destroy [$new_net getWire]
         }
-        route_again "removing [$parent getName]"
-        puts "$::clock_log: [$parent getName] was left without load and goes"
+        route_again "removing $parent_name"
+        puts "$::clock_log: $parent_name was left without load and goes"
       }
       incr lifted
       set kept 1
