@@ -100,4 +100,7 @@ H9   clock tree, useful skew     scratch  +3.1      0         +9.9   n/a        
 R48  make signoff, release 1.2   f24722e  -26.7     -324      +3.6   0 unrouted  0       28,770 um2  019-layout-effort-and-late-delay-cells.rst
 H10  final, test_mode at 0       scratch  -116.1    n/a       +10.1  0 unrouted  0       n/a         019-layout-effort-and-late-delay-cells.rst
 H11  ECO stage, test_mode at 0   scratch  -36.5     n/a       +10.1  0 unrouted  0       n/a         019-layout-effort-and-late-delay-cells.rst
+J1   route, stopped              scratch  n/a       n/a       n/a    0 unrouted  684     n/a         020-frames-of-any-length-and-the-hand-off-mode.rst
+J2   final, skew over limit      scratch  -28.3     n/a       +10.3  0 unrouted  0       n/a         020-frames-of-any-length-and-the-hand-off-mode.rst
+R49  make signoff, release 1.3   9248986  -13.9     -36       +3.9   0 unrouted  0       28,944 um2  020-frames-of-any-length-and-the-hand-off-mode.rst
 ===  ==========================  =======  ========  ========  =====  ==========  ======  ==========  ==========================================
