@@ -6,8 +6,8 @@ a hardened block of 367.20 by 283.77 um (from run R35 on) in the ASAP7 kit, deli
 LEF abstract, Liberty models at the slow, typical and fast corners, routed netlist,
 SPEF at both corners and SDC, all built by ``make handoff``. The block is
 not signed off (see the last section). Figures below name the run that
-made them. They come from run R48, the run of release 1.2, which ``make
-signoff`` built on commit f24722e.
+made them. They come from run R49, the run of release 1.3, which ``make
+signoff`` built on commit 9248986.
 
 Hand-off views
 --------------
@@ -30,7 +30,9 @@ File                        Contents
 ``mtf.v``                   routed netlist
 ``mtf_slow.spef``           parasitics for the slow corner
 ``mtf_fast.spef``           parasitics for the fast corner
-``mtf_func.sdc``            constraints of the ``func`` mode
+``mtf_func.sdc``            constraints of the ``func`` mode as sign-off
+                            reads them, with ``test_mode`` and ``scan_en``
+                            held at 0 by case analysis
 ``mtf_shift.sdc``           constraints of the ``shift`` mode
 ``mtf_clock_report.txt``    clock insertion of every flop and macro clock pin
                             at SS and FF, with skew and the port register
@@ -38,17 +40,18 @@ File                        Contents
 ==========================  ==================================================
 
 Each timing model is written in a session of its own corner, from the
-``func`` constraints without the ports' driving cells, so your own drivers
-and wires count in full. The macros have a typical view only, so every
+``func`` constraints as sign-off reads them (``test_mode`` and ``scan_en``
+held at 0) and without the ports' driving cells, so the models have no arcs
+on the two test pins and your own drivers and wires count in full. The macros have a typical view only, so every
 model's figures through them are estimates. ASAP7 has one set of extraction
 rules, so both SPEF files hold the same values, and the typical model uses
 them too. The SDC files hold the port budgets against a reference pin inside
 the block, as the block's final timing read them.
 
 Each model carries the block's own clock tree as clock tree path arcs on its
-clock pins (288 to 399 ps on ``clk`` at SS in R48, over the range of input slew). Time the block on propagated
+clock pins (279 to 399 ps on ``clk`` at SS in R49, over the range of input slew). Time the block on propagated
 clocks, because on an ideal clock the timer counts those arcs against you,
-and every setup slack through the model then reads about 288 ps short. Clock the
+and every setup slack through the model then reads about 279 ps short. Clock the
 neighbours' port registers at the block's mean insertion, which the clock
 report gives, because the port budgets count from there.
 
@@ -58,19 +61,21 @@ and each setup and hold slack must lie within 2 ps of the same path in the
 flat block (the routed netlist with its parasitics). It also finds every pin
 rectangle of the abstract as a pin shape on the same layer and place in the
 GDS, and every M8 and M9 shape of the GDS under the abstract's obstructions
-or pins. Both sides are timed without the ports' driving cells, as the
-models are written, so the slacks are not the block's sign-off figures. On
-run R48 it gave:
+or pins, and that ``mtf_func.sdc`` holds the same inputs as sign-off's
+``func`` mode and no model has arcs on them. Both sides are timed in that
+mode and without the ports' driving cells, as the models are written, so
+the slacks are not the block's sign-off figures. On
+run R49 it gave:
 
 ===================  =====  ==========  ==========  ==========  ==========
 Input                Check  Flat, SS    Model, SS   Flat, FF    Model, FF
 ===================  =====  ==========  ==========  ==========  ==========
-``acc_in_tdata[0]``  setup  200.88 ps   200.88 ps   298.28 ps   298.28 ps
-``acc_in_tdata[0]``  hold   72.42 ps    72.42 ps    29.17 ps    29.18 ps
-``mesh_out_tready``  setup  22.26 ps    22.26 ps    136.20 ps   136.20 ps
-``mesh_out_tready``  hold   42.52 ps    42.52 ps    22.19 ps    22.19 ps
-``reg_wdata[0]``     setup  2002.88 ps  2002.88 ps  2082.12 ps  2082.12 ps
-``reg_wdata[0]``     hold   45.40 ps    45.39 ps    14.80 ps    14.80 ps
+``acc_in_tdata[0]``  setup  244.65 ps   244.65 ps   320.82 ps   320.82 ps
+``acc_in_tdata[0]``  hold   34.83 ps    34.83 ps    11.67 ps    11.67 ps
+``mesh_out_tready``  setup  -11.86 ps   -11.87 ps   124.57 ps   124.57 ps
+``mesh_out_tready``  hold   59.71 ps    59.71 ps    29.04 ps    29.03 ps
+``reg_wdata[0]``     setup  1981.69 ps  1981.69 ps  2071.50 ps  2071.50 ps
+``reg_wdata[0]``     hold   58.57 ps    58.56 ps    19.52 ps    19.53 ps
 ===================  =====  ==========  ==========  ==========  ==========
 
 All 1,562 pin rectangles of the abstract are pin shapes of the GDS, none is
@@ -99,7 +104,7 @@ its edge, layers and the span of its pins along the edge.
 Power
 -----
 
-The block draws about 0.43 W (432 mW in the sign-off power check of R48 at
+The block draws about 0.43 W (429 mW in the sign-off power check of R49 at
 TT on the workload run, of which the macros count 352 mW; an estimate,
 because the macro power is assumed). Its supply pins are the M9
 straps above, one VDD and one VSS strap every 5.4 um, and its static drop
@@ -120,7 +125,7 @@ timing), and ``scripts/power_sources.py`` derives them from the grid.
 The block's budget for static drop is 3% of the supply on each rail,
 counted from those pads to the cells. The drop of your package, bumps and
 any grid above the pads adds to it, so your own budget is the chip's limit
-less the block's 3%. Run R48 measures 3.33% on VDD and 3.61% on VSS, so
+less the block's 3%. Run R49 measures 3.78% on VDD and 3.49% on VSS, so
 until that is closed you must plan with the measured figures. Both rest on
 the assumed macro power and are estimates.
 
@@ -132,7 +137,7 @@ between them. Both are modelled as driven by a ``BUFx8_ASAP7_75t_L`` leaf
 buffer of the chip tree, so do not drive them more weakly.
 
 Inside the block every flop and macro clock pin sits at most 380 ps after
-its clock pin (374.2 ps at most in R48 at SS, with 56.8 ps of skew), and the
+its clock pin (371.8 ps at most in R49 at SS, with 57.0 ps of skew), and the
 port registers between 320 and 380 ps. ``mtf_clock_report.txt`` in the
 hand-off folder lists every sink at SS and FF.
 Every port budget counts from the mean clock arrival at the port registers.
@@ -141,8 +146,8 @@ Balance each neighbour's port registers to that arrival.
 ==============  ===================  =================  ==================
 Clock           Port registers (ps)  Mean arrival (ps)  Run
 ==============  ===================  =================  ==================
-``clk``         338.7 to 365.8       348.9              R48, SS
-``mgmt_clk``    335.5 to 340.2       337.3              R48, SS
+``clk``         324.7 to 348.9       336.3              R49, SS
+``mgmt_clk``    355.0 to 364.5       357.2              R49, SS
 ==============  ===================  =================  ==================
 
 The external delay of each port group is the part of the period that your
@@ -194,14 +199,17 @@ lost.
 Test
 ----
 
-The block has 24 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,858
-or 1,859 flops each in R48's routed netlist. To shift, drive ``test_mode``
+The block has 24 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,864
+or 1,865 flops each in R49's routed netlist. To shift, drive ``test_mode``
 and ``scan_en`` to 1 and both clocks at 200 MHz, in phase, from the tester.
 In shift every port has 2 ns of the 5 ns period outside the block.
-``test_mode`` bypasses the reset synchronizers, so the reset pins control
-the resets directly while testing. A chain that passes from ``mgmt_clk``
+``test_mode`` takes each reset pin straight to its reset, past its
+synchronizer, so drive ``rst_n`` and ``mgmt_rst_n`` from the tester as you
+drive the other inputs. ``mtf_shift.sdc`` times them as inputs of ``clk``
+and ``mgmt_clk`` with the same 2 ns, with setup and hold checked. A chain that passes from ``mgmt_clk``
 flops to ``clk`` flops does so through a lockup latch. In functional use
-tie ``test_mode`` and ``scan_en`` to 0, as sign-off does.
+tie ``test_mode`` and ``scan_en`` to 0. The delivered ``mtf_func.sdc``
+holds them there, as sign-off does, so its timing is the signed-off timing.
 
 Estimates in the views
 ----------------------
@@ -221,7 +229,7 @@ the memories' own layouts must be merged in before it is complete.
 What is not signed off
 ----------------------
 
-Sign-off of R48 ends ``SIGNOFF OPEN``: 26 checks pass, and setup and static
+Sign-off of R49 ends ``SIGNOFF OPEN``: 26 checks pass, and setup and static
 IR drop stay open. The project's own checks (clock report, cell shares,
 scan shift, equivalence, four-state reset) pass. Each open item stands in
 ``signoff/pending``.
@@ -229,15 +237,17 @@ scan shift, equivalence, four-state reset) pass. Each open item stands in
 =======================================  ==========  ====================================  ======
 Item                                     Target      Measured                              Run
 =======================================  ==========  ====================================  ======
-setup at SS, functional mode             0 ps        -26.7 ps, 28 endpoints                R48
-static IR drop, VDD and VSS              3%          3.33% and 3.61% (estimates)           R48
+setup at SS, functional mode             0 ps        -13.9 ps, 4 endpoints                 R49
+static IR drop, VDD and VSS              3%          3.78% and 3.49% (estimates)           R49
 =======================================  ==========  ====================================  ======
 
-Setup is met at TT (+31.6 ps) and FF (+41.0 ps). Many of the worst setup
-paths end at a macro, so they rest on the typical-only macro view. Hold is
-met at every corner in both modes (worst +3.6 ps at FF, R48, against
-+1.7 ps in release 1.1), which leaves little room where the chip's flat
-timing reads hold inside the block a few ps worse than the block alone, so
-time hold flat at the chip. Every flop and macro clock pin lies under the
-insertion cap, and the port registers lie inside their window. The known risks of the design, measured
-on R48, are in the specification (Known risks).
+Setup is met at TT (+40.4 ps) and FF (+51.0 ps). The four endpoints that
+miss at SS are the mesh egress port's data registers, reached from
+``mesh_out_tready``, so with the uplink MAC's 340 ps of that port's period
+the block is 13.9 ps short there. Every internal path meets. Hold is met at
+every corner in both modes (worst +3.9 ps at FF, R49), which leaves little
+room where the chip's flat timing reads hold inside the block a few ps
+worse than the block alone, so time hold flat at the chip. Every flop and
+macro clock pin lies under the insertion cap, and the port registers lie
+inside their window. The known risks of the design, measured
+on R49, are in the specification (Known risks).
