@@ -1,6 +1,97 @@
 Whimbrel-MTF release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 9248986 and run R49, which ``make signoff`` built on
+that commit. The block is **not signed off**: the sign-off command ends
+``SIGNOFF OPEN`` with 26 checks passed and setup and static IR drop open,
+listed below and in ``signoff/pending``. The project's own checks (clock
+report, cell shares, utilization, scan shift, equivalence, four-state reset)
+pass. The hand-off views in ``build/mtf/handoff/`` are made by ``make
+handoff RUN=R49 RUN_COMMIT=9248986`` on that build, and ``make check-views``
+passes on them. Use this release in place of release 1.2, whose RTL has the
+faults listed below.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Frames of any received length (commit 3ad000d). A frame behind one of
+  exactly 128 beats was read from the wrong place in its buffer, so it left
+  with another frame's bytes or stopped ``mesh_in`` for good. Beats received
+  past a frame's stated end held the buffer until about 122 of them stopped
+  the ingress, and a mesh host frame longer than the 128-beat buffer never
+  left. Each frame's start is now the write pointer at its first beat, the
+  beats past the stated end are read and dropped up to the frame's last
+  beat, and a mesh host frame is read up to its own last beat.
+* An inner IPv4 total length under 20 no longer passes the fragmentable
+  test (commit ac14b8d). Such a frame over the path MTU goes to the host
+  with ``MTU_EXCEEDED``, where release 1.2 sent 47 pieces of bytes from
+  past the frame.
+* The untagged outer IPv4 destination of a mesh frame cut inside it reads
+  the missing bytes as zeros (commit 1bb1187), so its outcome no longer
+  depends on the frame before it.
+* The hand-off ``mtf_func.sdc`` and the Liberty models are written in
+  sign-off's ``func`` mode, with ``test_mode`` and ``scan_en`` held at 0,
+  and ``make check-views`` compares them with the flat block in that mode
+  (commits dc52b50 and a9bfc27). Release 1.2's views kept both pins free.
+* The ``shift`` constraints time ``rst_n`` and ``mgmt_rst_n`` as inputs,
+  with hold checked, since ``test_mode`` takes them past their
+  synchronizers (commit 5bb7b2b).
+* The clock ECO judges each trial against the lower of its floor and the
+  earliest sink, so that an early macro clock pin no longer stops every
+  trial (commit 9248986).
+* The interface guide corrects the edge at which a reset acts and the point
+  at which each counter takes a frame, and fills the gaps that a testbench
+  would meet (merge 95c0eb0). The testbench has a twelfth run,
+  ``lengths``, that fails on release 1.2's RTL and passes on this one.
+* Together: sign-off setup at SS from -26.7 ps on 28 endpoints to -13.9 ps
+  on 4, with every internal path met; hold +3.9 ps; the drop on VDD from
+  3.33% to 3.78% and on VSS from 3.61% to 3.49%.
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ======================  ==============================  ==============================
+Figure                              Target                  Run R49, release 1.3            Run R48, release 1.2
+==================================  ======================  ==============================  ==============================
+setup at SS, TT and FF (func)       0 ps                    -13.9, +40.4 and +51.0 ps       -26.7, +31.6 and +41.0 ps
+setup endpoints missed at SS        none                    4 (-0.036 ns in all)            28 (-0.32 ns in all)
+hold, both modes, all corners       0 ps                    +3.9 ps                         +3.6 ps
+clock insertion at most (SS)        380 ps                  371.8 ps                        374.2 ps
+skew over flops and macro pins      60 ps                   57.0 ps SS, 35.5 ps FF          56.8 ps SS, 41.4 ps FF
+port registers (SS)                 320 to 380 ps           324.7 to 348.9 ps               338.7 to 365.8 ps
+static IR drop, VDD and VSS         3%                      3.78% and 3.49%                 3.33% and 3.61%
+hold buffers, SLVT instances        under 7%, at most 35%   3.45%, 17.97%                   3.82%, 16.89%
+utilization of the core             under 78%               72.0%                           71.8%
+power at TT, workload run           no limit                429 mW (352 mW of macros)       432 mW (352 mW of macros)
+router markers, DRC, LVS            none                    none                            none
+throughput                          1000 beats a kcycle     1000                            1000
+==================================  ======================  ==============================  ==============================
+
+Every figure through a macro is an estimate, because the macros have a
+typical view only. The run's record is
+``runs/020-frames-of-any-length-and-the-hand-off-mode.rst`` with the
+excerpts beside it.
+
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup at SS: -13.9 ps on 4 of 95,738 endpoints, met at TT and FF. All
+  four run from ``mesh_out_tready`` into the enables of the mesh egress
+  port's data registers.
+* Static IR drop: 3.78% on VDD and 3.49% on VSS against 3%, at clock
+  buffers, judged at sign-off's 429 mW, which counts 352 mW for the macros
+  where the specification counts 108 mW (``signoff/pending``,
+  limits_macro_mw).
+* Hold is met with +3.9 ps at FF, little margin for flat chip timing.
+* The route stage leaves 131 router markers on M6 over a lane 1 client
+  macro, which the clock ECO stage's marker repair clears (listed for CI's
+  routed check).
+* Sign-off's mutants leave four survivors, two of them in the realigner,
+  with no better test yet (record 020).
+
 Release 1.2
 -----------
 
