@@ -5,7 +5,7 @@ KLAYOUT_PYTHON ?= python3
 VIEW_DIR := $(BUILD)/views
 REPORT_DIR := $(BUILD)/reports
 
-.PHONY: cts shift_hold route clock_eco eco clock_trim shift_eco fill final gds picture views handoff check-views clock-report ir-drop cell-shares route-check
+.PHONY: cts shift_hold route clock_eco eco clock_trim shift_eco fill final gds picture views handoff check-views clock-report cell-shares route-check
 
 # Stages after placement
 # backend_stage NAME SCRIPT PREVIOUS: as the layout stages, with the thread count passed on.
@@ -115,31 +115,6 @@ clock-report: $(CLOCK_REPORT)
 	@sed -n '3,/^Every sink/p' $< | sed '$$d'
 	@grep -q "^Result PASS" $< || { echo "clock-report: FAIL, targets missed (every sink in $<)"; exit 1; }
 	@echo "clock-report: PASS (every sink in $<)"
-
-# Static IR drop
-# The workload run's activity is traced on the RTL and the routed block is read at the typical corner
-# with its extracted parasitics, fed from the chip's bumps. Sign-off's power and ir checks cannot run
-# while the specification's limits add no macro power, so this check judges the drop in their place.
-# It fails unless the log ends with its pass line.
-IR_DEF ?= $(BUILD)/final.def
-IR_SPEF ?= $(BUILD)/final_slow.spef
-IR_DIR ?= build/ir
-IR_SAIF_SCOPE ?= mtf_activity_tb/bench/dut
-
-ir-drop:
-	@mkdir -p $(IR_DIR)
-	@scripts/workload_activity.sh $(IR_DIR) $(IR_DIR)/workload.saif
-	@echo "ir-drop: static drop of $(IR_DEF), log in $(IR_DIR)/ir_drop.log"
-	@rm -f $(IR_DIR)/ir_drop.log $(IR_DIR)/ir_drop.status
-	@{ DEF=$(IR_DEF) SPEF=$(IR_SPEF) SAIF=$(IR_DIR)/workload.saif SAIF_SCOPE=$(IR_SAIF_SCOPE) \
-	    LIMITS=signoff/$(DESIGN).limits.toml WORK=$(IR_DIR) $(CHECKER) scripts/ir_drop.tcl 2>&1; \
-	    echo $$? > $(IR_DIR)/ir_drop.status; } | tee $(IR_DIR)/ir_drop.log | grep --line-buffered "^ir_drop:"
-	@status=$$(cat $(IR_DIR)/ir_drop.status); \
-	if [ "$$status" != 0 ] || [ "$$(grep '^ir_drop:' $(IR_DIR)/ir_drop.log | tail -1)" != "ir_drop: PASS" ]; then \
-	  grep -E "^(Error|\[ERROR)" $(IR_DIR)/ir_drop.log | tail -5; \
-	  echo "ir-drop: FAIL, exit $$status (see $(IR_DIR)/ir_drop.log)"; exit 1; \
-	fi
-	@echo "ir-drop: PASS"
 
 # Hand-off
 # One folder with the filled GDS, the abstract, Liberty at each corner, the routed netlist, parasitics

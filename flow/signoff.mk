@@ -50,13 +50,12 @@ signoff:
 	if [ $$built -eq 0 ]; then \
 	  $(call check,sign-off command,signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS),^SIGNOFF $(if $(SIGNOFF_ONLY),(PASS|PARTIAL),PASS),^(PASS|FAIL|ERROR|N/A) |^SIGNOFF ) \
 	  $(call check,clock report,$(SIGNOFF_MAKE) clock-report,^clock-report: PASS,^(slow|fast) +(ok|FAIL) ) \
-	  $(call check,static IR drop,$(SIGNOFF_MAKE) ir-drop,^ir-drop: PASS,^ir_drop: (power|VDD|VSS) ) \
 	  $(call check,cell shares,$(SIGNOFF_MAKE) cell-shares,^shares: all passed,^shares: (ok|FAIL) +(hold|SLVT)) \
 	  $(call check,utilization,grep -E "^shares: (ok|FAIL) +utilization" $(SIGNOFF_CHECK_DIR)/cell_shares.log,^shares: ok +utilization,^shares:) \
 	  $(call check,scan shift,$(SIGNOFF_MAKE) scan_shift SCAN_DATABASE=$(BUILD)/final.odb,^scan_shift: PASS,^scan_shift: (PASS|FAIL)) \
 	  $(call check,equivalence,$(SIGNOFF_MAKE) equivalence EQ_STAGE=final,: PASS ,: (PASS|FAIL) ) \
 	else \
-	  for name in "sign-off command" "clock report" "static IR drop" "cell shares" utilization "scan shift" equivalence; do \
+	  for name in "sign-off command" "clock report" "cell shares" utilization "scan shift" equivalence; do \
 	    echo "signoff: FAIL $$name, not run because the rebuild failed"; open="$$open, $$name"; total=$$((total + 1)); \
 	  done; \
 	fi; \

@@ -7,10 +7,7 @@ in every 86.4 um square, centred on the crossing of the first VDD M9 and M8 stra
 16 um square pad, which meets the block's M9 straps of its own net under it. Each crossing of such
 an M9 strap with an M8 strap of the same net inside the pad becomes one feed point.
 
-Usage: power_sources.py DEF                       (prints the [power] lines)
-       power_sources.py --vsrc NET VOLTAGE DEF      (prints the bumps of NET as voltage sources)
-With --vsrc it prints one line "x, y, size, voltage" for each bump of the rail, with the bump's
-centre and pad size in um, as the grid analysis of the layout tool reads its sources.
+Usage: power_sources.py DEF      (prints the [power] lines)
 It fails when the DEF has no M8 or M9 straps of a rail, or when a bump finds no crossing.
 """
 
@@ -98,21 +95,6 @@ def feed_points(bumps, xs, ys, net):
 
 def main():
     arguments = sys.argv[1:]
-    if len(arguments) == 4 and arguments[0] == '--vsrc':
-        net, voltage, path = arguments[1], arguments[2], arguments[3]
-        if net not in ('VDD', 'VSS'):
-            sys.exit('power_sources: unknown rail %s' % net)
-        try:
-            volts = float(voltage)
-        except ValueError:
-            sys.exit('power_sources: voltage %s is no number' % voltage)
-        bumps, xs, ys = bump_array(path)
-        if not bumps[net]:
-            sys.exit('power_sources: no %s bumps in %s' % (net, path))
-        feed_points(bumps, xs, ys, net)
-        for x, y in bumps[net]:
-            print('%.2f, %.2f, %.1f, %.3f' % (x, y, PAD, volts))
-        return
     if len(arguments) != 1:
         sys.exit(__doc__)
     bumps, xs, ys = bump_array(arguments[0])

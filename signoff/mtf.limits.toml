@@ -9,12 +9,9 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# The requirements count 3 mW for each 256x128 and 1.5 mW for each 128x64 at full load. Sign-off adds
-# macro_mw to the power that each macro's Liberty already states (4.08 and 8.09 mW), which is at or
-# above those figures, so nothing is added.
-[power]
-macro_mw.fakeram_256x128 = 0.0
-macro_mw.fakeregfile_128x64 = 0.0
+# The requirements count 3 mW for each 256x128 and 1.5 mW for each 128x64 at full load. Sign-off
+# counts the power that each macro's Liberty states (4.08 and 8.09 mW with its clocks running), which
+# is above those figures, so no power.macro_mw is set, since the command adds it and takes no figure of 0.
 
 [[timing.clock]]
 name = "clk"
