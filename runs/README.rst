@@ -106,4 +106,5 @@ R49  make signoff, release 1.3   9248986  -13.9     -36       +3.9   0 unrouted 
 M1   final, mgmt_clk over cap    d2872e4  +2.2      0         +5.1   0 unrouted  0       n/a         021-pieces-behind-long-frames-and-the-macro-power.rst
 M2   final, one mgmt_clk pad     eca63ce  +1.6      0         +5.1   0 unrouted  0       28,182 um2  021-pieces-behind-long-frames-and-the-macro-power.rst
 R50  make signoff, release 1.4   926fa70  +1.6      0         +5.1   0 unrouted  0       28,182 um2  021-pieces-behind-long-frames-and-the-macro-power.rst
+R51  make signoff, power and ir  be69b03  +1.6      0         +5.1   0 unrouted  0       28,182 um2  022-sign-off-power-and-drop.rst
 ===  ==========================  =======  ========  ========  =====  ==========  ======  ==========  ==========================================

@@ -10,6 +10,7 @@ mtf,exceptions,10
 mtf,hold_slack_ns,0.005101
 mtf,max_delays_ns,4.68
 mtf,period_ns,0.68
+mtf,power_mw,319.017
 mtf,setup_slack_ns,0.001568
 mtf,synth_cells,108480
 mtf,timed_endpoints,192812
