@@ -6,8 +6,8 @@ a hardened block of 367.20 by 283.77 um (from run R35 on) in the ASAP7 kit, deli
 LEF abstract, Liberty models at the slow, typical and fast corners, routed netlist,
 SPEF at both corners and SDC, all built by ``make handoff``. The block is
 not signed off (see the last section). Figures below name the run that
-made them. They come from run R50, the run of release 1.4, which ``make
-signoff`` built on commit 926fa70.
+made them. They come from run R51, the run of release 1.5, which ``make
+signoff`` built on commit be69b03.
 
 Hand-off views
 --------------
@@ -49,7 +49,7 @@ them too. The SDC files hold the port budgets against a reference pin inside
 the block, as the block's final timing read them.
 
 Each model carries the block's own clock tree as clock tree path arcs on its
-clock pins (284 to 401 ps on ``clk`` at SS in R50, over the range of input slew). Time the block on propagated
+clock pins (284 to 401 ps on ``clk`` at SS in R51, over the range of input slew). Time the block on propagated
 clocks, because on an ideal clock the timer counts those arcs against you,
 and every setup slack through the model then reads about 284 ps short. Clock the
 neighbours' port registers at the block's mean insertion, which the clock
@@ -65,7 +65,7 @@ or pins, and that ``mtf_func.sdc`` holds the same inputs as sign-off's
 ``func`` mode and no model has arcs on them. Both sides are timed in that
 mode and without the ports' driving cells, as the models are written, so
 the slacks are not the block's sign-off figures. On
-run R50 it gave:
+run R51 it gave:
 
 ===================  =====  ==========  ==========  ==========  ==========
 Input                Check  Flat, SS    Model, SS   Flat, FF    Model, FF
@@ -104,10 +104,10 @@ its edge, layers and the span of its pins along the edge.
 Power
 -----
 
-The block draws about 0.33 W (325 mW by ``make ir-drop`` on R50 at TT with
-the workload run's activity, of which the macros draw 243 mW at the power
-that their Liberty states; an estimate, because the macros are abstracts
-with a typical view only). Its supply pins are the M9
+The block draws about 0.32 W (319.0 mW by sign-off's power check on R51 at
+TT with the workload run's activity, of which the macros draw 243.4 mW at
+the power that their Liberty states; an estimate, because the macros are
+abstracts with a typical view only). Its supply pins are the M9
 straps above, one VDD and one VSS strap every 5.4 um, and its static drop
 was judged with the chip feeding them from a bump array. Your bump array
 must feed the block in the same way, or better:
@@ -126,11 +126,10 @@ timing), and ``scripts/power_sources.py`` derives them from the grid.
 The block's budget for static drop is 3% of the supply on each rail,
 counted from those pads to the cells. The drop of your package, bumps and
 any grid above the pads adds to it, so your own budget is the chip's limit
-less the block's 3%. On run R50 the project's own check measures 2.91% on
-VDD and 3.19% on VSS (the sign-off command cannot judge the drop on the
-specification's present macro power), so until that is closed you must plan
-with the measured figures. Both rest on the macros' typical-only views and
-are estimates.
+less the block's 3%. On run R51 sign-off measures 3.29% on VDD and 3.41%
+on VSS, worst at macro clock buffers in the channels, so until that is
+closed you must plan with the measured figures. Both rest on the macros'
+typical-only views and are estimates.
 
 Clocks and resets
 -----------------
@@ -140,7 +139,7 @@ between them. Both are modelled as driven by a ``BUFx8_ASAP7_75t_L`` leaf
 buffer of the chip tree, so do not drive them more weakly.
 
 Inside the block every flop and macro clock pin sits at most 380 ps after
-its clock pin (373.5 ps at most in R50 at SS, with 53.8 ps of skew), and the
+its clock pin (373.5 ps at most in R51 at SS, with 53.8 ps of skew), and the
 port registers between 320 and 380 ps. ``mtf_clock_report.txt`` in the
 hand-off folder lists every sink at SS and FF.
 Every port budget counts from the mean clock arrival at the port registers.
@@ -149,8 +148,8 @@ Balance each neighbour's port registers to that arrival.
 ==============  ===================  =================  ==================
 Clock           Port registers (ps)  Mean arrival (ps)  Run
 ==============  ===================  =================  ==================
-``clk``         328.5 to 359.4       342.1              R50, SS
-``mgmt_clk``    350.9 to 372.0       365.8              R50, SS
+``clk``         328.5 to 359.4       342.1              R51, SS
+``mgmt_clk``    350.9 to 372.0       365.8              R51, SS
 ==============  ===================  =================  ==================
 
 The external delay of each port group is the part of the period that your
@@ -203,7 +202,7 @@ Test
 ----
 
 The block has 24 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,864
-or 1,865 flops each in R50's routed netlist. To shift, drive ``test_mode``
+or 1,865 flops each in R51's routed netlist. To shift, drive ``test_mode``
 and ``scan_en`` to 1 and both clocks at 200 MHz, in phase, from the tester.
 In shift every port has 2 ns of the 5 ns period outside the block.
 ``test_mode`` takes each reset pin straight to its reset, past its
@@ -233,23 +232,20 @@ the memories' own layouts must be merged in before it is complete.
 What is not signed off
 ----------------------
 
-Sign-off of R50 ends ``SIGNOFF FAIL``: 24 checks pass, its power and ir
-checks cannot run on the specification's macro power (a fault of the
-command), and two checks fail. The design check found a file written by the
-testbench's activity trace, which has since moved into a top of its own, and
-the electrical check finds ``mesh_out_tready`` with no port buffer. The
-project's own static drop check misses on VSS. Each open item stands in
-``signoff/pending``.
+Sign-off of R51 ends ``SIGNOFF OPEN``: 26 checks pass, and two miss. The
+ir check reads a static drop above 3% on both rails, and the electrical
+check finds ``mesh_out_tready`` with no port buffer. Each open item stands
+in ``signoff/pending``.
 
 =======================================  ==========  ====================================  ======
 Item                                     Target      Measured                              Run
 =======================================  ==========  ====================================  ======
-static IR drop, VDD and VSS              3%          2.91% and 3.19% (estimates)           R50
-buffer at every input port               sign-off    none at ``mesh_out_tready``           R50
+static IR drop, VDD and VSS              3%          3.29% and 3.41% (estimates)           R51
+buffer at every input port               sign-off    none at ``mesh_out_tready``           R51
 =======================================  ==========  ====================================  ======
 
 Setup is met at SS (+1.6 ps), TT (+52.0 ps) and FF (+66.9 ps), and hold at
-every corner in both modes (worst +5.1 ps at FF, R50). Both leave little
+every corner in both modes (worst +5.1 ps at FF, R51). Both leave little
 room where the chip's flat timing reads a block a few ps worse than the
 block alone, so time setup and hold flat at the chip. ``mesh_out_tready``
 drives a logic gate and a buffer inside the block directly, so its input

@@ -1,15 +1,81 @@
 Whimbrel-MTF release notes
 ==========================
 
+Release 1.5
+-----------
+
+Release 1.5 is commit be69b03 and run R51, which ``make signoff`` built on
+that commit. Its RTL and layout are those of release 1.4. The block is
+**not signed off**: the sign-off command ends ``SIGNOFF OPEN`` with 26
+checks passed and two open, both listed in ``signoff/pending``. The static
+IR drop reads 3.29% on VDD and 3.41% on VSS against 3%, and the electrical
+check finds no buffer at the input port ``mesh_out_tready``. Setup, hold,
+power, the clock report and the project's other checks (cell shares,
+utilization, scan shift, equivalence, four-state reset) pass. The hand-off
+views in ``build/mtf/handoff/`` are made by ``make handoff RUN=R51
+RUN_COMMIT=eca63ce`` on that build, and ``make check-views`` passes on them.
+The views equal release 1.4's but for the run that the manifest and the
+clock report name.
+
+Changes since release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The specification's limits have no macro power entry, so sign-off counts
+  each macro at its Liberty power (4.08 mW for a 256x128 and 8.09 mW for a
+  128x64), and its power and ir checks judge the block.
+* The project's own static drop check is gone from ``make signoff``, which
+  now runs eight checks.
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ======================  ==============================
+Figure                              Target                  Run R51, release 1.5
+==================================  ======================  ==============================
+setup at SS, TT and FF (func)       0 ps                    +1.6, +52.0 and +66.9 ps
+hold, both modes, all corners       0 ps                    +5.1 ps
+clock insertion at most (SS)        380 ps                  373.5 ps
+skew over flops and macro pins      60 ps                   53.8 ps SS, 32.2 ps FF
+port registers (SS)                 320 to 380 ps           328.5 to 359.4 ps
+mgmt_clk sinks (SS)                 320 to 380 ps           350.6 to 372.4 ps
+power at TT, workload run           no limit                319.0 mW (243.4 mW of macros)
+static IR drop, VDD and VSS         3%                      3.29% and 3.41%
+hold buffers, SLVT instances        under 7%, at most 35%   3.64%, 14.10%
+utilization of the core             under 78%               71.2%
+router markers, DRC, LVS            none                    none
+port buffers                        at every input port     all but ``mesh_out_tready``
+throughput                          1000 beats a kcycle     1000
+==================================  ======================  ==============================
+
+Every figure through a macro is an estimate, because the macros have a
+typical view only. The run's record is
+``runs/022-sign-off-power-and-drop.rst`` with the excerpts beside it.
+
+Open items of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Static IR drop: 3.29% on VDD and 3.41% on VSS against 3%, at macro clock
+  leaf buffers in the channels (``mtf:ir``).
+* ``mesh_out_tready`` has no port buffer, which sign-off's electrical check
+  fails (``mtf:electrical``).
+* Hold is met with +5.1 ps at FF and setup at SS with +1.6 ps, little margin
+  for flat chip timing.
+* The route stage reads -167.0 ps of setup by the flow's timing, which the
+  timing ECO mends (listed for CI's routed check).
+* Sign-off's mutants leave the same four survivors as in releases 1.3 and
+  1.4, with no better test yet (record 021).
+
 Release 1.4
 -----------
 
 Release 1.4 is commit 926fa70 and run R50, which ``make signoff`` built on
 that commit. The block is **not signed off**: the sign-off command ends
-``SIGNOFF FAIL`` with 24 checks passed. Its power and ir checks cannot run
-on the specification's new macro power (a fault of the command, listed in
-``signoff/pending``), and the project's own static drop check, which stands
-in for them, reads 3.19% on VSS against 3%. The design check fails on a file
+``SIGNOFF FAIL`` with 24 checks passed. Its power and ir checks did not run,
+because the limits of this release set each macro's added power to 0 mW,
+and the command takes only an added power above zero (a macro with no entry
+is counted at its Liberty power, which is what the limit meant). The
+project's own static drop check, run in their place, read 3.19% on VSS
+against 3%. The design check fails on a file
 that the testbench writes for the activity trace, since moved out of the
 testbench (commit f09db52), and the electrical check on one input port,
 ``mesh_out_tready``, that meets logic with no buffer. Setup,
@@ -35,10 +101,10 @@ Changes since release 1.3
   ``mgmt_clk`` registers at up to 392.2 ps, and one pad fewer brings them
   to 350.6 to 372.4 ps.
 * The specification's limits add no power to the macros' Liberty power
-  (4.08 mW for a 256x128, 8.09 mW for a 128x64). The sign-off command
-  refuses that value, so ``make ir-drop``, the project's own check of power
-  and static drop at the workload's activity, stands in for its power and ir
-  checks, and ``make signoff`` runs it.
+  (4.08 mW for a 256x128, 8.09 mW for a 128x64), but wrote that as an added
+  power of 0 mW, which the sign-off command does not take. Its power and ir
+  checks therefore did not run, and ``make signoff`` ran the project's own
+  check of power and static drop at the workload's activity in their place.
 * Together: setup at SS from -13.9 ps on 4 endpoints to met (+1.6 ps), hold
   from +3.9 to +5.1 ps, no router marker at the route stage, and static drop
   at 2.91% on VDD and 3.19% on VSS by the own check at 325 mW.
@@ -73,8 +139,9 @@ excerpts beside it.
 Open items of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Sign-off's power and ir checks stop on the locked macro power of 0 mW
-  (``tool:`` rows in ``signoff/pending``).
+* Sign-off's power and ir checks did not run, because the limits set an
+  added macro power of 0 mW, which the command does not take. Release 1.5
+  takes the entry out and is judged by both.
 * Static IR drop by the own check: 3.19% on VSS against 3%, at a macro clock
   buffer; VDD meets with 2.91%.
 * Hold is met with +5.1 ps at FF and setup at SS with +1.6 ps, little margin
@@ -84,7 +151,8 @@ Open items of release 1.4
 * ``mesh_out_tready`` has no port buffer, which sign-off's electrical check
   fails (``mtf:electrical``).
 * The design check failed on the activity trace in the testbench top, which
-  has since moved into a top of its own (commit f09db52).
+  has since been taken out of it (commit f09db52). Release 1.5 passes the
+  check.
 * Sign-off's mutants leave the same four survivors as in release 1.3, with
   no better test yet (record 021).
 
@@ -406,9 +474,9 @@ Known limitations
 * Every macro is an abstract with a typical view only. Every slack through
   a macro, the Liberty models, the power figure and the static drop rest on
   that view and are estimates. The GDS holds each macro as an empty cell.
-* The sign-off power and IR checks add the specification's macro power to
-  the power that each macro's view already states (``limits_macro_mw`` in
-  ``signoff/pending``), so the drop is judged at about three times the
-  specification's macro power.
+* The sign-off power and IR checks count each macro at the power that its
+  view states (4.08 mW for a 256x128 and 8.09 mW for a 128x64 with its
+  clocks running), which is at or above the 3 mW and 1.5 mW that the
+  specification counts at full load.
 * Only the two-lane build (``NUM_LANES = 2``) is simulated and laid out.
   The one-lane size that the specification accepts is not tested.

@@ -294,8 +294,9 @@ M7 every 4.2 um, joined straight to M8, because sign-off counts about
 
 The chip grid's M8 and M9 straps are 1.6 um wide, one of each rail every
 5.4 um on both layers, with VSS 2.7 um beside VDD. M8 and M9 are 0.40 ohm a
-square and at most 2 um wide, and the block draws about 0.42 W on 0.10 mm2,
-so the top layers carry a dense mesh rather than a few wide straps.
+square and at most 2 um wide, and the block draws about 0.32 W on 0.10 mm2
+(sign-off's power on run R51), so the top layers carry a dense mesh rather
+than a few wide straps.
 
 The chip feeds the block from its bump array through the M9 straps. The
 drop is judged with one VDD bump and one VSS bump in every 86.4 um square,
